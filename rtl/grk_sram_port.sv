@@ -40,6 +40,7 @@ module grk_sram_port #(
   logic active_q;
   logic rst_delay_n;
   logic rst_late_n;
+  logic bist_en_q;
   logic gate_enable;
   logic gclk;
 
@@ -57,9 +58,14 @@ module grk_sram_port #(
     end
   end
 
-  // The gate stays open one cycle after MBIST lets go, so that the collar
-  // registers see the bus return to idle.
-  assign gate_enable = req | req_q | mbist.active | active_q;
+  always_ff @(posedge clk) begin
+    bist_en_q <= macro_bist_en;
+  end
+
+  // The gate stays open for a cycle after MBIST lets go and after BIST_EN
+  // falls, so that the collar sees the bus return to idle and the macro gets
+  // an idle edge after every BIST_EN change, a reset abort included.
+  assign gate_enable = req | req_q | mbist.active | active_q | macro_bist_en | bist_en_q;
 
   grk_clock_gate u_gate (
     .clk         (clk),
@@ -76,7 +82,7 @@ module grk_sram_port #(
     rst_delay_n <= rst_n;
   end
 
-  assign rst_late_n = scan_mode ? rst_n : (rst_n & rst_delay_n);
+  assign rst_late_n = scan_mode ? rst_n : rst_delay_n;
 
   // ==========================================================================
   // Functional access
