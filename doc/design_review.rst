@@ -1,0 +1,174 @@
+.. ---------------------------------------------------------------------------
+.. design_review.rst
+.. Plan review findings and their coverage
+.. ---------------------------------------------------------------------------
+
+=============================
+Ataraxy-GRK design review
+=============================
+
+1 Findings
+==========
+
+The plan was reviewed against the requirements before design work began. Each
+finding below was shown with a failing case, and the plan was changed as the fix
+column says. The last column names the bench run (``+test=NAME`` of the top-level
+testbench), the sign-off check or the flow run that shows the fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR1
+     - The block exponent was applied after the 17 outer products had been summed,
+       so a carrier 24 dB below the other kept one or two significant bits and its
+       pivots fell to 0 to 2 LSB.
+     - serious
+     - Record intake sets each carrier's exponent from the gain and noise bound and
+       scales gains and noise before any vector is built. A normalising shift by the
+       largest diagonal's leading zeros is applied on the factorization reads.
+     - ``test=imbalance`` (24 dB and 36 dB carriers, six coherent full-scale paths)
+   * - DR2
+     - Ingest and its banks were clock-gated between updates, so despreads arriving
+       outside an update were lost or stalled.
+     - serious
+     - The ingest banks' clocks follow despread activity, and despreads are taken
+       at all times outside reset and MBIST.
+     - ``test=workload`` (despreads continue across idle time and updates)
+   * - DR3
+     - Nothing wrote the pulse table, so after power-up or MBIST every vector was
+       zero and D_0 was 0.
+     - minor
+     - A register-port window writes both table copies. An update without a valid
+       table is refused, and MBIST clears the valid bit.
+     - ``test=axi`` (update refused without table; MBIST then update refused)
+   * - DR4
+     - Scan mode reached the core through synchronizer flops on the chains, so the
+       first shift edge or a core reset turned it off.
+     - serious
+     - The test multiplexers are driven from the TAP's scan-mode flop, reset only by
+       ``trst_n`` and timed as a static signal.
+     - Scan shift simulation on the final netlist with ``rst_n`` pulsed (not yet run)
+   * - DR5
+     - MBIST could start mid-update, and ``BIST_EN`` could change while ``MEN`` was 1,
+       also on an abort.
+     - serious
+     - MBIST is granted only between updates, the stream ports are held, and
+       ``BIST_EN`` changes only with both enables at 0 for a cycle on each side, on
+       start, end and abort.
+     - ``test=mbist_abort`` with the enable-rule assertion in every macro model
+   * - DR6
+     - Zero or negative pivots were reachable and the reciprocal had no defined
+       result for them.
+     - serious
+     - Pivots are clamped to a programmable floor in the pivot unit's input stage,
+       with a sticky bit and a count. Absent fingers get a unit diagonal.
+     - ``test=clamp`` (zero noise, rank deficient, ill conditioned; clamp count)
+   * - DR7
+     - Early records overwrote parameters in use, and a stopped weight consumer left
+       no free bank.
+     - serious
+     - ``path_ready`` stays low until the pulse builder has read the last parameter,
+       and an update starts only with a free weight bank.
+     - ``test=stress`` (early records, consumer stopped for several updates)
+   * - DR8
+     - A synchronized ``trst_n`` kept the TAP in reset for two TMS edges.
+     - serious
+     - The TAP is reset asynchronously with no synchronizer, and ``trst_n`` is
+       timed as a TAP input.
+     - ``test=tap`` (access from the first ``tck`` edge after release)
+   * - DR9
+     - A second MBIST run could report the first run's done flag.
+     - minor
+     - The TAP's copy of done is cleared when a start is written, until the core's
+       done has been seen low.
+     - ``test=mbist_fault`` (two runs, the second with an injected fault)
+   * - DR10
+     - The lane band's only south exit was a 68 um gap for about 250 nets.
+     - serious
+     - A corridor of at least 60 um runs under C2 and C3, with the vector and weight
+       stacks side by side below it. Each channel's tracks are checked against its
+       nets.
+     - Global route of the placed design; the floorplan check in CI
+   * - DR11
+     - The 3.0 ns insertion cap had no budget.
+     - serious
+     - The clock pin sits under the centre channel, the tree is budgeted, a gate
+       drives at most 512 registers, and macros are clocked with the registers.
+     - Insertion and skew report after clock tree synthesis in all four modes (not
+       yet run)
+   * - DR12
+     - The unit estimates did not fit the units.
+     - minor
+     - Estimates raised; the first synthesis sets ``LANES``.
+     - Cell count per unit of the first synthesis, in the run records
+   * - DR13
+     - One TopMetal2 strap per edge for both rails would short them, and Metal5
+       straps over logic never cross the Metal1 rails.
+     - minor
+     - A VDD and a VSS strap on each edge; Metal1 joined to TopMetal1 by via stacks;
+       Metal5 only over the SRAMs.
+     - Sign-off grid and drop checks; the pin-side check
+   * - DR14
+     - Wrong figures for the read delay, the noise row and the lane distance.
+     - minor
+     - Figures corrected.
+     - Sign-off timing of the SRAM read paths; ``update_cycles`` of the workload run
+
+2 Second review
+===============
+
+A second reading of the plan raised the cases below. They are entered here with the
+same columns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR15
+     - The substitutions worked in place on the only copy of the net response, so a
+       second update half a slot later solved against the first update's solution.
+     - serious
+     - The net response is recomputed from the despread banks at every update start
+       into a working copy in the covariance banks. Ingest never writes the
+       covariance banks.
+     - ``test=history`` (two updates with no new slot give equal weights)
+   * - DR16
+     - With 20 dB between the antennas, L factors and intermediate solutions
+       exceeded the 16-bit range and saturated.
+     - serious
+     - The banks keep the unscaled columns, L is formed only in the lanes with an
+       exponent, the solution carries its own exponent, and the weights are
+       normalised to one exponent per carrier.
+     - ``test=imbalance`` (one path, one finger per antenna, 0.09 and 0.9 gains)
+   * - DR17
+     - A core reset during MBIST left a destroyed pulse table marked valid, and
+       dropped ``BIST_EN`` in the same cycle as the enables.
+     - serious
+     - The valid bit is cleared while MBIST is active, from before its first access.
+       ``BIST_EN`` is reset one cycle after the other enables.
+     - ``test=mbist_abort`` (``rst_n`` mid-MBIST; table invalid afterwards; enable-rule
+       assertion)
+   * - DR18
+     - The register port accepted pulse-table writes while the core was in reset, and
+       the write was lost.
+     - serious
+     - A table write completes only after the core has performed it, so it waits
+       while the core is in reset or an update holds the table.
+     - ``test=resets`` (table write while ``rst_n`` is held)
+   * - DR19
+     - Asynchronous reset assertion crossed untimed between ``clk`` and ``axi_aclk``.
+     - minor
+     - Both internal resets assert and release through their synchronizers; the ports
+       drive the resets directly only in scan mode.
+     - Sign-off recovery and removal timing, and the crossings check

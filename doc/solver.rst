@@ -1,0 +1,265 @@
+.. ----------------------------------------------------------------------------
+.. solver.rst
+.. Solver numerics, storage and schedule
+.. ----------------------------------------------------------------------------
+
+==========
+Solver
+==========
+
+1 Function
+==========
+
+The MAC array solves, for each carrier, the 28 x 28 system R w = h. R is the
+impairment covariance built from the 17 pulse vectors and the noise entries,
+and h is the net response of the 28 fingers. The array accumulates R in the
+covariance banks, factors it in place as L D L\ :sup:`H`, runs forward
+substitution, scaling by 1/D and back substitution, and writes 28 complex
+weights per carrier with one exponent per carrier. Every step is defined
+below in integer arithmetic. The reference model implements the same steps,
+and the RTL matches it bit for bit.
+
+The notation follows the front-end numerics of the specification.
+``rnd(x, n)`` is ``(x + 2**(n-1)) >>> n`` for n > 0 and ``x << -n``
+otherwise, ``>>>`` without rounding is the arithmetic shift, and ``sat16``
+clamps to [-32768, 32767]. A complex product ``a * conj(b)`` is formed
+exactly, with real part ``a.re*b.re + a.im*b.im`` and imaginary part
+``a.im*b.re - a.re*b.im``. Rounding and saturation act on each component.
+
+2 Number formats
+================
+
+Three formats are used. They are listed in the table below.
+
+========================  ==================================  =========================================
+Format                    Fields                              Value
+========================  ==================================  =========================================
+Entry                     re, im: signed 16 bits              (re + j im) / 2**15
+Reciprocal                m: 15 bits in [16384, 32767],       m * 2**(n - 14)
+                          n: 0 to 14
+Float                     re, im: signed 16 bits, e: signed   (re + j im) * 2**(e - 15)
+                          6 bits
+========================  ==================================  =========================================
+
+A float is normalized by ``normalize(x, q, emax)``, which takes a complex
+integer x of value x * 2**q. Let b be the largest two's-complement width of
+the two components (sign bit included) and s = b - 16. The mantissa is
+``sat16(rnd(x, s))`` and e = q + 15 + s. If e exceeds emax, the mantissa
+becomes ``sat16(m << (e - emax))`` and e = emax. If e is below -32, or x is
+0, the result is zero, held as mantissa 0 with e = -32. Unless stated
+otherwise emax is 31.
+
+Two floats a and b are added by ``add(a, b)``: with t = max(a.e, b.e), the
+sum ``rnd(a.m << 16, t - a.e) + rnd(b.m << 16, t - b.e)`` is normalized with
+q = t - 31.
+
+3 Covariance
+============
+
+3.1 Accumulation
+----------------
+
+Every entry of the lower triangle (row i, column k, i >= k) starts at 0. For
+each of the 17 vectors v in turn, every entry becomes
+``sat16(A + rnd(v[i] * conj(v[k]), 15))``. After the 17th vector, each noise
+entry is added to the real part, ``A.re = sat16(A.re + n)``. The vectors
+make the rows and columns of absent fingers 0.
+
+3.2 Normalising shift
+---------------------
+
+Let M be the largest real part of a diagonal entry of a present finger after
+the noise term. The shift is s = 15 - (bit length of M) when M > 0, and 0
+otherwise. Every entry is used in factorization and substitution as
+``sat16(A << s)``. In the RTL the shift is applied to the data read in the
+first factorization step and to column 0 wherever it is read afterwards, so
+that the stored column 0 keeps its unshifted value.
+
+4 Factorization
+===============
+
+4.1 Pivot and clamp
+-------------------
+
+For column j = 0 to 27, the pivot is D = A\ :sub:`jj`.re, taken after all
+updates of the earlier columns. With the floor f = ``cfg_clamp_floor``
+limited to [1, 32767], a present finger with D < f gets D = f and counts one
+clamp. An absent finger gets D = 32767 and never counts. The clamp count of
+an update is the sum over both carriers and feeds ``clamp_event``.
+
+4.2 Reciprocal
+--------------
+
+The reciprocal of D (1 <= D <= 32767) is computed as below.
+
+#. n is the number of leading zeros of D in 15 bits, and d = D << n, so
+   16384 <= d <= 32767.
+#. The seed is x0 = (512 + T[d[13:7]]) << 5, with the 128-entry table
+   T[p] = round(2**18 / (2p + 257)) - 512, which lies in [1, 508].
+#. The error term is ``e = rnd(d * x0 - 2**29, 11)``.
+#. One Newton step gives ``x1 = x0 - rnd(x0 * e, 18)``.
+#. m = x1 limited to [16384, 32767].
+
+The result differs from 2**15 / D by at most 1.2 units of the last place of
+m over all 32,767 inputs.
+
+4.3 Column update
+-----------------
+
+The array keeps the unscaled column A\ :sub:`ij` = L\ :sub:`ij` D\ :sub:`j`
+in the banks and forms L\ :sub:`ij` only transiently. For each row
+i > j, the row multiplier is the float
+``B = normalize(A_ij * m, n - 29, 15)``, which is L\ :sub:`ij` with its own
+exponent. Every entry k of the row, j < k <= i, is then updated with the
+unscaled entry A\ :sub:`kj` of the pivot column:
+
+``A_ik = sat16(A_ik - rnd(B.m * conj(A_kj), 15 - B.e))``
+
+The update of the diagonal entry gives the next pivot. The imaginary part of
+a diagonal entry is never read. The limit emax = 15 keeps the shift of the
+update non-negative, and a row multiplier that reaches it indicates a
+covariance far from positive definite.
+
+5 Substitutions
+===============
+
+5.1 Accumulator
+---------------
+
+A substitution row sums products of entries and floats in an accumulator
+(acc.re, acc.im, E) of value acc * 2**(E - 30). A term of value
+p * 2**(e - 30), where p is an exact complex product of an entry and a float
+mantissa, is added as
+
+``t = max(E, e)``, ``acc = (acc >>> (t - E)) + rnd(p, t - e)``, ``E = t``.
+
+Terms are added in the order in which the floats are produced. The
+accumulator fits in 38 bits per component.
+
+5.2 Forward substitution
+------------------------
+
+For row i = 0 to 27, the accumulator starts at 0 with E = 0 and adds the
+products A\ :sub:`ik` * z\ :sub:`k` for k = 0 to i - 1. With h\ :sub:`i`
+forced to 0 for an absent finger,
+
+``y = normalize(rnd(h_i << 15, E) - acc, E - 30)`` and
+``z_i = normalize(y.m * m_i, y.e + n_i - 29)``.
+
+5.3 Back substitution
+---------------------
+
+For row i = 27 down to 0, the accumulator starts at 0 with E = -32 and adds
+conj(A\ :sub:`ki`) * w\ :sub:`k` for k = 27 down to i + 1. Then
+
+``c = normalize(-acc, E - 30)``,
+``u = normalize(c.m * m_i, c.e + n_i - 29)`` and ``w_i = add(z_i, u)``.
+
+6 Weights
+=========
+
+Let W be the largest exponent of a nonzero w\ :sub:`i` of the carrier, and
+k the carrier's block exponent. The weight exponent is X = W + 2k + s. If X
+lies outside [-32, 31], it is limited and the difference x is carried into
+the mantissas. Each weight word is ``sat16(rnd(w_i.m, W - w_i.e - x))`` per
+component, with ``wgt_exponent`` = X. A carrier whose weights are all 0
+gives data 0 and exponent 0.
+
+The weight wgt_data / 2**15 * 2**X therefore solves the covariance of the
+unscaled path gains (Q1.11 full scale as 1.0) and the noise floor against
+the net response taken as a Q1.15 value. It does not change with the block
+exponent, and the combiner output keeps the scale of the SINR.
+
+7 Accuracy
+==========
+
+Accuracy was measured with the reference model against a double-precision
+solution of the same vectors and noise entries, as the loss of output SINR,
+on random channels of one to six paths with fingers on a half-chip grid.
+The table below gives the worst loss of each group of cases at the reset
+clamp floor.
+
+=================================================================  ==========
+Case                                                               SINR loss
+=================================================================  ==========
+One path, one finger per antenna, gains 0.09 and 0.9, N0 0.002     < 0.001 dB
+17 or 28 fingers, N0 0.002 or 0.02, antennas balanced              0.08 dB
+28 fingers, N0 0.02, second antenna 20 dB down                     0.001 dB
+17 fingers, N0 0.002, second antenna 36 dB down                    0.003 dB
+28 fingers, N0 0.0005, second antenna 20 dB down                   4.9 dB
+=================================================================  ==========
+
+In the first case R00 = 0.0101, R10 = 0.081, R11 = 0.812, L10 = 8.0 and
+D1 = 0.16, and z0 = 8.9 must be reduced to w0 = 0.11 by back substitution.
+The float solution keeps 16 significant bits in z0, so w0 comes out at
+0.112 against 0.110.
+
+The last case is limited by the 16-bit covariance entries. The noise
+entries are about 16 LSB there, so the smallest pivots carry the rounding
+of the 17 accumulations. A clamp floor of 0x0040 to 0x0100 brings the worst
+loss of that group below 0.7 dB.
+
+With N0 = 0 and more fingers than the rank of the vectors, pivots are
+clamped and the weights follow the clamp floor. With the reset floor
+(0x0010) such a carrier can reach the exponent limit of section 6. A floor
+of 0x0100 or more keeps the exponent in range.
+
+8 Storage
+=========
+
+The four covariance banks C0 to C3 hold both carriers. Entry (i, k) of
+carrier c sits in bank (i + k) mod 4, so that entries in one column of
+consecutive rows, and consecutive entries of one row, lie in different
+banks. The addresses are given in the table below, with
+R(i) = sum over i' < i of ceil((i' + 1) / 4).
+
+====================  ===================  =====================================
+Content               Bank                 Address
+====================  ===================  =====================================
+Entry (i, k)          (i + k) mod 4        112c + R(i) + floor(k / 4)
+Net response i        i mod 4              224 + 7c + floor(i / 4)
+Unused                all                  238 to 255
+====================  ===================  =====================================
+
+The net responses of both carriers arrive on the response port after each
+update start and are written into their words whenever the lane writes
+leave the bank port free, so every update solves against its own copy. The
+pivot column and the solution vector are held in a 28-entry vector
+register of 38 bits (mantissas and exponent) inside the array.
+
+Port A of every bank carries reads and port B carries writes, except for
+the response writes, which take a free port B cycle, and the reads of
+pivot and response words during substitution, which use port B. A read of
+an entry is issued only after the previous write of that entry has been
+performed. The sequencer of the array holds each factorization step of a
+carrier until the writes of the carrier's previous step have left the lane
+pipelines, and the two carriers alternate. A read and a write of one
+address therefore never fall into one cycle, and no bypass is needed.
+
+9 Schedule
+==========
+
+The lanes work in groups of ``LANES`` rows, one row per lane, in lockstep
+over the column index. The rows of a group lie in different banks at every
+step. The phases of an update are listed below.
+
+#. Accumulation of carrier 0: 17 passes over the lower triangle, one per
+   vector, with the vector element of the column broadcast to every lane.
+#. Noise pass of carrier 0: one entry per cycle as the noise stream
+   delivers it. The pass also finds the largest diagonal entry.
+#. The same for carrier 1.
+#. Factorization: carrier 0 column j, carrier 1 column j, carrier 0 column
+   j + 1 and so on. Each column first reads the pivot column into the vector
+   register, two entries a cycle. The lanes then update the rows in groups,
+   the first group starting with row j + 1, whose single update gives the
+   next pivot. The pivot is forwarded from that lane to the pivot unit. The
+   row multipliers of the next group are scaled while the current group
+   runs.
+#. Substitution of carrier 0, forward and back, then its 28 weight writes.
+   A group of rows first sums over the elements already known, then each
+   row in turn waits for the element of the row above.
+#. The same for carrier 1. ``mac_done`` follows the 56th weight write.
+
+The pivot loop takes 10 cycles from the write of the final pivot to its
+first use, including the broadcast registers. With the carriers
+alternating, the loop is hidden except in the last few columns.

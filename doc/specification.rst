@@ -1,0 +1,1230 @@
+.. ---------------------------------------------------------------------------
+.. specification.rst
+.. Function, numerics, clocking, test and floorplan
+.. ---------------------------------------------------------------------------
+
+==============================
+Ataraxy-GRK specification
+==============================
+
+1 Design
+========
+
+Ataraxy-GRK computes the G-RAKE combining weights of a dual-cell HSPA receiver.
+Every half slot it takes, for each of two carriers, up to six propagation paths with
+a complex gain per receive antenna, a noise floor, up to 28 finger delays over two
+receive antennas and the pilot despreads of every finger. It builds the 28 x 28
+impairment covariance from the parametric model, factors it as L D L^H, solves for
+the weights against the net response and streams 28 complex weights per carrier.
+Arithmetic is 16-bit fixed point with one block exponent per carrier and update.
+
+The block is implemented in IHP SG13G2 at 140 MHz as one flat level named ``grk``
+(top module ``grk_top``). It holds about 32,000 to 38,000 cells and 14 SRAM macros.
+The units below are listed in data-flow order, from the west edge to the east edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 40 10 10
+
+   * - Unit
+     - Module
+     - Function
+     - Macros
+     - Cells (estimate)
+   * - Despread ingest
+     - ``grk_ingest``
+     - writes despreads into the slot history, sums the two completed slots into the
+       net response at each update start
+     - I0 to I3
+     - 2,000
+   * - Record intake
+     - ``grk_records``
+     - decodes records, sets each carrier's block exponent, scales gains and noise,
+       holds one update's parameter set
+     - none
+     - 2,500
+   * - Pulse builder
+     - ``grk_pulse``
+     - forms the pulse-weighted path-sum vector for each chip offset from -8 to +8,
+       and the noise entries
+     - P0, P1, V0, V1
+     - 6,000
+   * - MAC array
+     - ``grk_mac_array``, ``grk_mac_lane``
+     - accumulates outer products and the noise term, LDL^H factorization, forward
+       and back substitution
+     - C0 to C3
+     - 6,500 a lane, plus 500
+   * - Pivot reciprocal
+     - ``grk_pivot_recip``
+     - clamps each pivot, computes its reciprocal and broadcasts it to every lane
+     - none
+     - 2,500
+   * - Sequencer
+     - ``grk_seq``
+     - starts updates, grants the macros to MBIST, status counters
+     - none
+     - 1,500
+   * - Weight stream
+     - ``grk_weights``
+     - ping-pong weight banks and the output stream
+     - W0, W1
+     - 500
+   * - Register port
+     - ``grk_axi_regs``
+     - AXI4-Lite register file and pulse-table window, on ``axi_aclk``
+     - none
+     - 1,500
+   * - MBIST
+     - ``grk_mbist``, ``grk_mbist_collar``
+     - March C- controller and one collar at each macro port
+     - none
+     - 1,500
+   * - TAP
+     - ``grk_tap``
+     - IEEE 1149.1 controller with IDCODE, BYPASS and the private registers
+     - none
+     - 400
+
+The number of MAC lanes, ``LANES`` in ``grk_pkg``, is planned at 3. The first synthesis
+sets it to the value from 2 to 4 whose cell count lies nearest 32,000, and the cycle
+limit follows the lane count (section 3.2). Each SRAM type, the clock gate and the
+synchronizers have their own wrapper module.
+
+Ports, registers, stream handshakes and ordering rules are specified in the document
+Ataraxy-GRK interface and are not repeated here.
+
+2 Function and data formats
+===========================
+
+2.1 Despreads and net response
+------------------------------
+
+A despread is one complex pilot symbol of one finger, ``{imag[11:0], real[11:0]}`` in
+two's complement, tagged with its carrier, finger (0 to 27) and pilot symbol (0 to 9).
+Ten pilot symbols make a slot, and a despread with ``dsp_last`` completes the slot of
+its carrier. At 140 MHz a pilot symbol arrives every 9,333 cycles and a slot lasts
+93,333 cycles. Despreads are accepted at all times outside reset and MBIST, whether an
+update runs or not.
+
+The block keeps three slots of each carrier: the slot being written and the two most
+recently completed ones. At each update start the net response of every finger is
+summed from the completed slots (section 4.4). A finger that was not delivered in a
+symbol counts as 0, because each slot is zeroed before it takes its first despread.
+
+2.2 Parameter records
+---------------------
+
+Path, finger and noise records arrive on ``path_data``. Their bit layout is given in
+Ataraxy-GRK interface, section 4 Path records. The semantics are as follows.
+
+* A path has a delay in eighth chips (0 to 1,023) and a complex gain per antenna in
+  signed Q1.11. It is present on an antenna when its record for that antenna arrived
+  in this update. Otherwise its gain on that antenna is 0. The path's delay is the
+  last one received for that path.
+* A finger has an antenna and a delay in eighth chips, and is present when its record
+  arrived.
+* The noise floor N0 of a carrier is unsigned, in units of 2^-16 of the power of a
+  full-scale gain. A carrier without a noise record has N0 = 0.
+* The record with ``last`` closes the parameter set of both carriers. The set is
+  emptied when an update takes it or when a refused update drops it.
+
+2.3 Weights
+-----------
+
+Every update produces 56 weights, carrier 0 fingers 0 to 27 and then carrier 1
+fingers 0 to 27. Each weight is a complex mantissa ``{imag, real}`` in Q1.15 with a
+signed 6-bit exponent shared by the 28 weights of its carrier. Absent fingers get the
+weight 0. With M the mantissa ``wgt_data`` (each component read as an integer) and
+E the exponent ``wgt_exponent``, the weight W = M x 2^E solves R W = h. Here R is the
+impairment covariance built from the unscaled path gains (a full-scale gain has unit
+amplitude) and the noise floor, and h is the net response in despread LSBs. Section
+4.8 gives the same rule in the solver's scaling.
+
+3 Update schedule
+=================
+
+3.1 Update start and order
+--------------------------
+
+An update starts when all of the following hold: a complete parameter set is
+pending, CTRL.enable is 1, no update is running, a weight bank is free, and no MBIST
+run is requested or granted. A pending MBIST request takes precedence over a waiting
+parameter set. If CTRL.table_valid is 0 when the other conditions hold, the update is
+refused. The parameter set is then dropped, STATUS.refused is set and no weights are
+produced.
+
+Record intake scales the gains and the noise floor of both carriers before the
+parameter set becomes pending, which takes up to 85 cycles after the last record. An
+update then proceeds in the order below.
+
+#. The pulse builder forms the 17 vectors of carrier 0 (offsets -8 to +8) and hands
+   them to the MAC array through V0 and V1 in alternation, starting with V0 at every
+   update. It then sends carrier 0's 406 noise entries, row by row, column 0 to row.
+   Carrier 1 follows in the same way.
+#. Ingest sends the 56 net responses on the response stream, in parallel with the
+   vectors. The MAC array keeps a working copy in the covariance banks, so that every
+   update solves against an intact net response.
+#. The MAC array accumulates each vector's outer product into the lower triangle of
+   its carrier's covariance, one pass over the triangle a vector. The lanes work on
+   groups of ``LANES`` rows, one row a lane, in lockstep over the column index, and
+   the vector element of the column is broadcast to every lane. The noise pass adds
+   one entry a cycle as the noise stream delivers it and finds the largest diagonal
+   entry.
+#. The two carriers are factored column by column in alternation, so that the pivot
+   loop of one carrier is hidden behind the column work of the other. Each column
+   first reads the pivot column into a vector register, two entries a cycle. The
+   first group of rows starts with row j + 1, whose single update gives the next
+   pivot, and that lane forwards it to the pivot unit. The row multipliers of the next
+   group are scaled while the current group runs.
+#. Carrier 0 is solved by forward substitution, scaling by the reciprocals and back
+   substitution, and its 28 weights are written into the free weight bank. Carrier 1
+   follows. ``mac_done`` follows the 56th weight write, and the bank is then full and
+   is streamed out while the other bank takes the next update.
+
+``path_ready`` is 0 from the acceptance of the last record until the pulse builder has
+read its last parameter, so the next update's records are taken while the current
+update runs. ``upd_active`` runs from the update start until the last weight is
+written, and enables the clock gates of the lanes, the pivot unit and the pulse
+builder.
+
+3.2 Cycle budget
+----------------
+
+The update time counts from the acceptance of the last path record to the acceptance
+of the 56th weight, with a weight consumer that is always ready. The limit is 12,000
+cycles at three lanes, 17,000 at two and 10,000 at four. The budget below counts the
+work of both carriers at each lane count L.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 34 12 12 12
+
+   * - Phase
+     - Count
+     - L = 2
+     - L = 3
+     - L = 4
+   * - Parameter scaling
+     - two carriers of up to 42 cycles
+     - 85
+     - 85
+     - 85
+   * - First vector of each carrier
+     - 2 x 28 entries x 3 pair reads
+     - 168
+     - 168
+     - 168
+   * - Outer products
+     - 2 x 17 x 406 complex MAC / L
+     - 6,902
+     - 4,602
+     - 3,451
+   * - Noise term
+     - 2 x (406 entries + 28 row cycles) at the builder's rate
+     - 868
+     - 868
+     - 868
+   * - Factorization
+     - 2 x (3,654 updates + 378 scalings) / L
+     - 4,032
+     - 2,688
+     - 2,016
+   * - Exposed pivot loop
+     - allowance
+     - 400
+     - 400
+     - 400
+   * - Substitutions
+     - 2 x 812 / L, plus 4 x 28 rows of 5 cycles latency
+     - 1,372
+     - 1,101
+     - 966
+   * - Weight writes, stream and phase changes
+     - allowance
+     - 560
+     - 560
+     - 560
+   * - Total
+     -
+     - 14,387
+     - 10,472
+     - 8,514
+   * - Limit
+     -
+     - 17,000
+     - 12,000
+     - 10,000
+
+The pulse builder needs 84 cycles for a vector, less than the 102 to 203 cycles that
+the array spends on one, so only the first vector of each carrier is exposed. The
+noise entries are issued at one a cycle with one extra cycle at the start of each row,
+which is slower than the array takes them at any lane count, so the noise phase is set
+by the builder. Counted against the 10-cycle loop of section 3.3, the columns whose
+work is shorter than the loop expose 70, 89 and 104 cycles at two, three and four
+lanes. The 400-cycle allowance keeps the rest as margin for the lane pipeline. The
+read of each pivot column into the array's vector register, two entries a cycle,
+comes to 406 cycles over both carriers and must overlap the other carrier's column
+work to stay within this budget.
+
+The testbench's workload run measures the update time and prints it as the figure
+``update_cycles``. That figure, not this budget, is checked against the limit.
+
+3.3 Pivot loop
+--------------
+
+Column j can be scaled only when 1/D_j is at every lane, and D_j is final only after
+the last update from column j - 1. The reciprocal must reach every lane within 10
+cycles of that update, registers included. D_j is forwarded from the lane that wrote
+it and is never read back from a bank. The stages are counted below from the cycle in
+which the last update is written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Cycle
+     - Register stage
+   * - 0
+     - lane result register holds the final D_j
+   * - 1
+     - pivot unit input register, D_j clamped to the floor
+   * - 2
+     - leading-zero count and normalizing shift
+   * - 3
+     - seed x0 from a 128-entry table in logic
+   * - 4
+     - Newton step, error term d x x0 - 2^29
+   * - 5
+     - Newton step, correction x0 - x0 x err
+   * - 6
+     - rounding and exponent, pivot output register
+   * - 7
+     - broadcast register at the centre of the lane band
+   * - 8
+     - lane input register
+   * - 9
+     - first multiply by 1/D_j
+
+One cycle is spare. The pivot unit sits at the centre of the lane band, and the end
+lanes lie up to about 730 um from it, which costs 0.4 to 0.55 ns in one cycle. Each
+clamp pulses ``clamp_event``, which sets STATUS.clamp and counts in CLAMP_COUNT.
+
+4 Numerics
+==========
+
+The front end and the solver are bit exact. The reference model (``model/grk_model.py``
+and ``model/solver.py``) and the RTL give identical weights for every input.
+
+4.1 Conventions and formats
+---------------------------
+
+Complex words are ``{imag, real}`` with the real part in the low half, in two's
+complement. Rounding and saturation act on each component.
+
+* rnd(x, n) is (x + 2^(n-1)) >>> n, rounding half up with an arithmetic shift. For
+  n <= 0 it is x << -n. A plain >>> truncates.
+* sat16(x) clamps x to [-32768, 32767].
+* bitlen(x) is the number of bits of a positive integer x. width(x) is the number of
+  bits of x in two's complement, sign included.
+* a x conj(b) is formed exactly, with the real part a.re b.re + a.im b.im and the
+  imaginary part a.im b.re - a.re b.im.
+
+The solver uses the three formats listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 40
+
+   * - Format
+     - Fields
+     - Value
+   * - Entry
+     - re, im: signed 16 bits
+     - (re + j im) x 2^-15
+   * - Reciprocal
+     - r: 15 bits in [16384, 32767]; l: 0 to 14
+     - r x 2^(l - 14)
+   * - Float
+     - m.re, m.im: signed 16 bits; e: signed 6 bits
+     - m x 2^(e - 15)
+
+norm(x, q, E) turns a complex integer x of value x x 2^q into a float, with the
+exponent ceiling E (31 unless stated otherwise).
+
+#. b = max(width(x.re), width(x.im)) - 16, m = sat16(rnd(x, b)), e = q + 15 + b.
+#. If e > E, then m = sat16(m << (e - E)) and e = E.
+#. If x = 0 or e < -32, the result is zero, held as m = 0 and e = -32.
+
+Two floats a and b are added as add(a, b): with t = max(a.e, b.e), the sum
+rnd(a.m << 16, t - a.e) + rnd(b.m << 16, t - b.e) is normalised with q = t - 31.
+
+4.2 Block exponent and scaling
+------------------------------
+
+For each carrier at update start, with the gains g in Q1.11 integers:
+
+* S_a = sum over the paths present on antenna a of (\|g.re\| + \|g.im\|).
+* Q = max(S_0, S_1)^2 + (N0 << 6), in units of 2^-22.
+* k is the largest integer in [-4, 11] with Q x 2^(2k) <= 2^21, and k = 11 when Q = 0.
+* Each scaled gain is gs = sat16(g << (4 + k)) per component, in Q1.15.
+* The scaled noise is ns = N0 << (2k - 1) if 2k - 1 >= 0, else rnd(N0, 1 - 2k),
+  then limited to 32767.
+* The block exponent of the carrier is k (signed, 5 bits).
+
+The bound keeps every sum of scaled gain magnitudes on one antenna below 2^14.5, so
+the vectors and the 17 accumulations run at full 16-bit scale with about one bit of
+headroom.
+
+4.3 Pulse table, vectors and noise entries
+------------------------------------------
+
+The pulse table T[0..192] holds the chip pulse autocorrelation at (t - 96) / 8 chips in
+signed Q1.15. Software writes it through the table window into both copies P0 and P1.
+Entries 193 to 255 are writable and unused. The reference model uses the raised
+cosine with roll-off 0.22, scaled to a peak of 32767 and rounded half up.
+Tx(o) = T[o + 96] for -96 <= o <= 96, and 0 otherwise.
+
+For carrier c, chip offset m from -8 to +8 in that order, and a present finger f on
+antenna a(f) with delay d_f, the vector entry is
+
+    v_m[f] = sat16(rnd(sum over paths p of gs[p][a(f)] x Tx(d_f - tau_p - 8m), 15))
+
+with the sum of products held in full precision before the rounding. The entry of an
+absent finger is 0, and a path absent on the finger's antenna contributes 0.
+
+The noise entry of row i and column j <= i, both fingers present on one antenna, is
+n_ij = rnd(ns x Tx(d_i - d_j), 15). It is 0 for fingers on different antennas or an
+absent finger.
+
+4.4 Net response
+----------------
+
+The net response of finger f of carrier c is the sum of the despreads of f over all
+ten symbols of the two most recently completed slots of c at the update start, then
+h_f = sat16(rnd(sum, 1)) per component. A finger not delivered in a symbol counts 0,
+and a slot not yet completed counts 0. Despreads with a finger above 27 or a symbol
+above 9 are accepted and dropped, and set STATUS.despread_error. Despreads accepted
+before the update start are included. Fewer than two completed slots of either carrier
+at the update start set STATUS.history_short. The twenty 12-bit values sum to at most
+17 bits, so the rounded response always fits in 16 bits.
+
+4.5 Covariance accumulation and normalising shift
+-------------------------------------------------
+
+The covariance of each carrier is the lower triangle A_ik, i >= k, of 406 complex
+entries, which starts at 0. Each of the 17 vectors v is added in offset order, and
+the noise entries follow:
+
+    A_ik = sat16(A_ik + rnd(v_i x conj(v_k), 15))
+
+    A_ik.re = sat16(A_ik.re + n_ik)
+
+The saturation acts after every addition, so this order is part of the result. The
+vectors leave the rows and columns of absent fingers at 0.
+
+The normalising shift is s = 15 - bitlen(M), where M is the largest A_ff.re of a
+present finger after the noise term, and s = 0 when M <= 0. Factorization and
+substitution use every entry as sat16(A_ik << s). The RTL applies the shift to the
+data read in the first factorization step, and to column 0 wherever it is read later,
+so the stored column 0 keeps its unshifted value.
+
+4.6 Factorization
+-----------------
+
+The floor F is CLAMP_FLOOR limited to [1, 32767], sampled at the update start. For
+column j = 0 to 27 the pivot is D = A_jj.re, taken after all updates of the earlier
+columns. A present finger with D < F gets D = F and counts one clamp. An absent finger
+gets D = 32767, a unit diagonal, and never counts. The clamps of both carriers feed
+``clamp_event``.
+
+The reciprocal (r, l) of D is computed as follows.
+
+#. l is the number of leading zeros of D in 15 bits, and d = D << l, so
+   16384 <= d <= 32767.
+#. The seed is x0 = (512 + S[d[13:7]]) << 5, with the 128-entry table
+   S[p] = floor((2^19 + q) / (2q)) - 512 for q = 2p + 257, which lies in [1, 508].
+#. The error term is err = rnd(d x x0 - 2^29, 11).
+#. One Newton step gives x1 = x0 - rnd(x0 x err, 18).
+#. r is x1 limited to [16384, 32767].
+
+Over all 32,767 inputs the result differs from the exact reciprocal by at most 1.02
+units in the last place of r.
+
+The banks keep the unscaled column A_ij = L_ij D_j, and L_ij is formed only in the
+lanes, with its own exponent. For each row i > j the row multiplier is the float
+B_i = norm(A_ij x r, l - 29, 15). Every entry k of the row, j < k <= i, is then updated
+with the unscaled entry A_kj of the pivot column:
+
+    A_ik = sat16(A_ik - rnd(B_i.m x conj(A_kj), 15 - B_i.e))
+
+The update of the diagonal entry gives the next pivot. The imaginary part of a
+diagonal entry is never read. The ceiling of 15 keeps the shift of the update
+non-negative, and a row multiplier that reaches it indicates a covariance far from
+positive definite.
+
+4.7 Substitutions
+-----------------
+
+A substitution row sums products in an accumulator (acc, t) of value
+acc x 2^(t - 30). A term of value p x 2^(e - 30), where p is the exact complex product
+of an entry and a float mantissa of exponent e, is added in the order in which the
+floats are produced:
+
+    t' = max(t, e), acc = (acc >>> (t' - t)) + rnd(p, t' - e), t = t'
+
+The accumulator fits in 38 bits per component. A scaling by the reciprocal of row i
+takes a float (m, e) to norm(m x r_i, e + l_i - 29).
+
+Forward substitution runs over rows i = 0 to 27. The accumulator starts at acc = 0,
+t = 0.
+
+#. acc sums A_ik x z_k for k = 0 to i - 1.
+#. y = norm(rnd(h_i << 15, t) - acc, t - 30), with h_i = 0 for an absent finger.
+#. z_i is y scaled by the reciprocal of row i.
+
+Back substitution runs over rows i = 27 down to 0. The accumulator starts at acc = 0,
+t = -32.
+
+#. acc sums conj(A_ki) x w_k for k = 27 down to i + 1.
+#. c = norm(-acc, t - 30), and u is c scaled by the reciprocal of row i.
+#. w_i = add(z_i, u).
+
+4.8 Weight words
+----------------
+
+Let T be the largest exponent of a nonzero w_i of the carrier, k the carrier's block
+exponent and s its normalising shift. The unlimited weight exponent is
+X = T + 2k + s. If X lies outside [-32, 31], the excess a (X - 31 or X + 32) is carried
+into the mantissas, and otherwise a = 0. Each weight mantissa is
+sat16(rnd(w_i.m, T - w_i.e - a)) per component, and ``wgt_exponent`` is X - a. A
+carrier whose solution is all zero gives mantissas 0 and exponent 0.
+
+With M and E as in section 2.3, the weight M x 2^(E - 15) therefore solves
+R W = h x 2^-15, with R built from the unscaled path gains (full scale 1.0) and the
+noise floor, and h the net response. It does not change with the block exponent.
+
+4.9 Accuracy
+------------
+
+Accuracy is stated as the loss of output SINR of the reference model's weights
+against a double-precision solution of the same vectors and noise entries. The table
+below gives the worst loss of each group of random channels (one to six paths,
+fingers on a half-chip grid) at the reset clamp floor.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 75 25
+
+   * - Case
+     - SINR loss
+   * - One path, one finger per antenna, gains 0.09 and 0.9, N0 0.002
+     - below 0.001 dB
+   * - 17 or 28 fingers, N0 0.002 or 0.02, antennas balanced
+     - 0.08 dB
+   * - 28 fingers, N0 0.02, second antenna 20 dB down
+     - 0.001 dB
+   * - 17 fingers, N0 0.002, second antenna 36 dB down
+     - 0.003 dB
+   * - 28 fingers, N0 0.0005, second antenna 20 dB down
+     - 4.9 dB
+
+In the first case R_00 = 0.0101, R_10 = 0.081, R_11 = 0.812, L_10 = 8.0 and
+D_1 = 0.16, and z_0 = 8.9 is reduced to w_0 = 0.11 by back substitution. The float
+solution keeps 16 significant bits in z_0, so w_0 comes out at 0.112 against 0.110.
+
+The last case is limited by the 16-bit covariance entries. Its noise entries are
+about 16 LSB, so the smallest pivots carry the rounding of the 17 accumulations. A
+clamp floor of 0x0040 to 0x0100 brings the worst loss of that group below 0.7 dB.
+With N0 = 0 and more fingers than the rank of the vectors, pivots are clamped and the
+weights follow the floor. With the reset floor (0x0010) such a carrier can reach the
+exponent limit of section 4.8, and a floor of 0x0100 or more keeps the exponent in
+range.
+
+The model's self-test checks every test case against a floating-point solve of the same
+covariance and fails on a relative error above 1e-2 for a carrier without clamped
+pivots.
+
+4.10 Covariance bank ports
+--------------------------
+
+Port A of every covariance bank carries reads and port B carries writes. The exceptions
+are the net-response writes, which take a free port B cycle, and the reads of pivot and
+response words during substitution, which use port B. A read of an entry is issued
+only after the previous write of that entry has been performed. The array holds each
+factorization step of a carrier until the writes of that carrier's previous step have
+left the lane pipelines, and the two carriers alternate. A read and a write of one
+address therefore never fall into one cycle, and no bypass is needed. The testbench's
+macro model flags any cycle in which both ports access one address with a write.
+
+5 Memories
+==========
+
+5.1 Macros
+----------
+
+The block holds 14 SRAM macros with 18 clock ports. They are listed below with their
+contents.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 6 16 28 10
+
+   * - Name
+     - Macro
+     - Count
+     - Size (um)
+     - Contents
+     - Words used
+   * - I0 to I3
+     - ``RM_IHPSG13_1P_256x48_c2_bm_bist``
+     - 4
+     - 596.48 x 118.78
+     - 3 slots x 2 carriers x 28 fingers x 10 symbols, two despreads a word
+     - 840 of 1,024
+   * - P0, P1
+     - ``RM_IHPSG13_1P_256x16_c2_bm_bist``
+     - 2
+     - 236.80 x 118.78
+     - pulse table, one copy each
+     - 193 of 256 each
+   * - V0, V1
+     - ``RM_IHPSG13_1P_64x64_c2_bm_bist``
+     - 2
+     - 784.48 x 64.36
+     - one vector each, ping-pong
+     - 14 of 64 each
+   * - C0 to C3
+     - ``RM_IHPSG13_2P_256x32_c2_bm_bist``
+     - 4
+     - 702.83 x 136.97
+     - 2 x 406 covariance entries, working copy of the 56 net responses
+     - 868 of 1,024
+   * - W0, W1
+     - ``RM_IHPSG13_1P_256x32_c2_bm_bist``
+     - 2
+     - 416.64 x 118.78
+     - 56 weights of one update each, ping-pong
+     - 56 of 256 each
+
+The macros take 924,700 um2. In the covariance banks, entries in one column of
+consecutive rows, and consecutive entries of one row, lie in different banks, so the
+lanes working on a group of rows never meet on a bank. The pivot column and the
+solution vector are held in a 28-entry vector register inside the array.
+
+5.2 Word maps
+-------------
+
+The word maps are given below. Complex entries are ``{imag[15:0], real[15:0]}``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Macro
+     - Word map
+   * - I0 to I3
+     - Slot s (0 to 2) of carrier c owns rows 35 x (3c + s) to 35 x (3c + s) + 34 of
+       every bank. Word w = 5 x finger + symbol / 2 of a slot lies in bank w mod 4 at
+       row w / 4 of the slot. The even symbol is in bits 23:0 and the odd symbol in
+       bits 47:24. Rows 0 to 209 are used.
+   * - P0, P1
+     - Address t holds table entry t in bits 15:0.
+   * - V0, V1
+     - Word k (0 to 13) holds ``{entry 2k+1, entry 2k}`` of the vector, entry f
+       being finger f.
+   * - C0 to C3
+     - Entry (i, k) of carrier c lies in bank (i + k) mod 4 at address
+       112c + R(i) + floor(k / 4), with R(i) the sum over i' < i of
+       ceil((i' + 1) / 4). Net response i of carrier c lies in bank i mod 4 at
+       address 224 + 7c + floor(i / 4). Addresses 238 to 255 are unused.
+   * - W0, W1
+     - Address ``{carrier, finger}`` (6 bits) holds the weight mantissa
+       ``{imag, real}``. The two exponents of a bank are held in registers beside
+       it.
+
+A despread slot is zeroed before it takes its first despread, after reset, after MBIST
+and after the previous slot of its carrier completes. The clear steps through the 35
+rows of the slot in all four banks at once, in cycles that no despread write or read
+needs. Despreads wait meanwhile, so ``dsp_ready`` can fall for about 40 cycles after
+a despread with ``dsp_last``.
+
+5.3 Access timing
+-----------------
+
+Read data arrive 5.0 to 5.6 ns after the clock at the slow corner, and up to 5.85 ns
+with the 5% late derate. Every ``DOUT`` bit therefore goes straight into a register
+placed at its pin, clocked by the port's gated clock, and all other logic, the MBIST
+compare included, follows that register. Read data are usable in the second cycle
+after the request and are held until the next read's data arrive.
+
+Address and data inputs need up to 1.08 ns of hold at the slow corner and 0.42 ns at
+the fast one. The macro ports are clocked with the registers, with no intentional
+lead, and hold is met by delay cells at the pins (about two ``sg13g2_dlygate4sd3_1``
+an input, some 1,700 cells). This leaves about 5 ns of setup on those inputs.
+``A_DLY``, ``B_DLY``, ``BM`` and ``BIST_BM`` are tied high. Each port's ``CLK`` and
+``BIST_CLK`` pins share one gated clock net.
+
+6 Clocks, modes and port budgets
+================================
+
+6.1 Clocks and crossings
+------------------------
+
+The block has three clocks, listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 40 30
+
+   * - Clock
+     - Period
+     - Source
+     - Logic
+   * - ``clk``
+     - 7.14 ns
+     - core clock pin
+     - all but the register file and the TAP
+   * - ``axi_aclk``
+     - 14.28 ns
+     - ``clk`` divided by 2 outside the block, rising edges aligned at the pins
+     - register file
+   * - ``tck``
+     - 50 ns
+     - asynchronous
+     - TAP
+
+``axi_aclk`` is declared as a clock generated from ``clk`` at its own pin, so every
+path between the register file and the core is a timed synchronous path with no
+synchronizer. Core status is sampled directly by the register file, and every status
+level is held for at least two core cycles. A W1C clear reaches the core as a pulse of
+one ``axi_aclk`` cycle (two core cycles). Table-window writes cross with a four-phase
+handshake, and the AXI write response waits for the core's acknowledge.
+
+``tck`` is asynchronous to both. The MBIST request level enters the core through a
+two-flop synchronizer in the MBIST controller. The MBIST done flag returns through a
+two-flop synchronizer in the TAP, and pass, fail and the macro index return as held
+data qualified by that flag. Every such crossing and the core reset input are bounded
+by a maximum delay of one core period (7.14 ns) and have no hold check.
+
+The scan-mode flop in the TAP drives the test multiplexers directly. It is reset only
+by ``trst_n`` and changes only while ``clk`` is stopped, so it is a static signal held
+by case analysis in every mode. It is not on a scan chain and has no copy on
+``rst_n``.
+
+Uncertainty is 0.21 ns for setup and 0.05 ns for hold on every clock. Timing uses a
+5% derate on cell and net delays, late and early.
+
+6.2 Modes
+---------
+
+The block is timed in four modes, each with its own constraint file. The table below
+gives the clocks of each mode and the signals that each holds by case analysis.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 16 10 50
+
+   * - Mode
+     - ``clk``
+     - ``axi_aclk``
+     - ``tck``
+     - Held by case analysis
+   * - ``func``
+     - 7.14 ns
+     - 14.28 ns
+     - 50 ns
+     - scan mode 0; ``scan_en`` and ``scan_in`` 0; ``BIST_EN`` and ``BIST_MEN`` of
+       every macro port 0
+   * - ``shift``
+     - 40 ns
+     - 40 ns, same edges as ``clk``
+     - 50 ns
+     - scan mode 1; ``scan_en`` free and timed, so shift and capture paths are both
+       timed at 40 ns
+   * - ``capture``
+     - 7.14 ns
+     - 14.28 ns
+     - 50 ns
+     - scan mode 1; ``scan_en`` 0
+   * - ``mbist``
+     - 7.14 ns
+     - 14.28 ns
+     - 50 ns
+     - scan mode 0; ``scan_en`` and ``scan_in`` 0; functional ``MEN`` of every macro
+       port 0
+
+In ``capture`` the scan inputs and outputs have a multicycle path of five core periods
+for setup and four for hold, because they change and are strobed only at the shift
+rate.
+
+6.3 Port budgets
+----------------
+
+Port budgets count from the mean clock arrival at the registers. The backward signal
+of each stream takes the budget of its forward signals, because the adjacent block
+spends the same share of the cycle on it. The budgets are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 16 22 22
+
+   * - Ports
+     - Clock
+     - Input delay (max)
+     - Output delay (max)
+   * - ``dsp_*``
+     - ``clk``
+     - 2.9 ns
+     - 2.9 ns
+   * - ``path_*``
+     - ``clk``
+     - 3.9 ns
+     - 3.9 ns
+   * - ``wgt_*``
+     - ``clk``
+     - 2.5 ns
+     - 2.5 ns
+   * - ``s_axi_*``, ``axi_aresetn``
+     - ``axi_aclk``
+     - 6.4 ns
+     - 6.4 ns
+   * - ``tms``, ``tdi``, ``trst_n``, ``tdo``
+     - ``tck``
+     - 20 ns
+     - 20 ns
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - ``clk``, in ``shift`` and ``capture``
+     - 20 ns
+     - 20 ns
+
+Minimum input and output delays are 0. Inputs are driven by ``sg13g2_buf_4`` and the
+clock pins by ``sg13g2_buf_8``, and each output drives 20 fF. ``rst_n`` is bounded as
+an asynchronous input (section 6.1).
+
+7 Resets
+========
+
+Each clock domain has its own reset, as listed below. What each reset alone does at
+the ports is given in Ataraxy-GRK interface, section 2 Clocks and resets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 26 42
+
+   * - Port
+     - Domain
+     - Minimum pulse
+     - Path
+   * - ``rst_n``
+     - core
+     - 4 ``clk`` cycles, ``clk`` running
+     - two-flop synchronizer, asserts and releases on ``clk``
+   * - ``axi_aresetn``
+     - register file
+     - 2 ``axi_aclk`` cycles, ``axi_aclk`` running
+     - two-flop synchronizer, asserts and releases on ``axi_aclk``
+   * - ``trst_n``
+     - TAP
+     - one ``tck`` period
+     - asynchronous, no synchronizer
+
+The synchronized resets both assert and release two cycles after their port, on the
+domain clock, so no reset edge crosses untimed between ``clk`` and ``axi_aclk``. They
+drive the asynchronous reset pins of the domain's registers and are timed as recovery
+and removal. A second core output follows one cycle later and resets only the
+``BIST_EN`` registers, so that ``MEN`` and ``BIST_MEN`` are already 0 for a cycle when
+``BIST_EN`` falls on a reset abort. In scan mode both synchronizers are bypassed and
+the ports drive the resets directly. ``trst_n`` resets the TAP asynchronously and is
+released without a synchronizer, so the TAP takes the first TMS edge after release.
+
+A core reset alone loses the update in progress, the pending parameter set, the slot
+history, both weight banks, the sticky status bits, the counters and the MBIST
+result. The pulse table
+keeps its contents, because no reset touches a macro, and CTRL.table_valid keeps its
+value unless the reset aborts an MBIST run, which had already cleared it. A table write
+waiting in the register file is performed after the core leaves reset.
+
+A register-file reset alone returns CTRL and CLAMP_FLOOR to their reset values. The
+sticky status bits, the counters and the MBIST status are held in the core and are
+kept. An update in progress completes, because the core samples its configuration at
+the update start. A table write interrupted by the reset may or may not have been
+performed, and table_valid is 0 afterwards in any case.
+
+A TAP reset alone withdraws the MBIST request, which aborts a run in progress, and
+clears the scan-mode flop. The scan-mode flop has no other reset, so ``trst_n`` must
+be asserted at power-up before the block is used.
+
+While a domain is in reset, none of its ports accepts a transfer: ``dsp_ready``,
+``path_ready``, ``wgt_valid`` and every AXI ready and valid output are 0. A transfer
+offered in the first cycle after a reset ends waits for its ready, and nothing is
+lost.
+
+8 Test
+======
+
+8.1 Scan
+--------
+
+Every register but those clocked by ``tck`` is replaced by ``sg13g2_sdfrbpq_1`` and
+stitched into eight chains, with one ``scan_en`` for all and ``scan_in[c]`` and
+``scan_out[c]`` for chain c. The rules are the following.
+
+* The chains are cut from one placement order and differ in length by one register at
+  most. About 6,500 registers give about 810 a chain. The count is taken again from
+  each synthesis.
+* A clock branch is the clock gate or clock pin that feeds a register. Each branch is
+  walked in bands of 40 um, alternately west to east and east to west, and branches
+  follow each other nearest first, so a chain changes branch as seldom as possible.
+* A lockup latch (``sg13g2_dllrq_1``, reset tied inactive) is inserted wherever a
+  chain passes from one clock or clock branch to another. It is transparent while the
+  launching register's clock is low, so the next register samples a value held
+  through the high phase.
+* No chain ends on the first stage of a synchronizer, whose output must reach only
+  its second stage.
+* ``scan_out[c]`` is the chain's last register ANDed with scan mode, so it is 0
+  outside scan mode.
+* The TAP, including the scan-mode flop, stays off the chains.
+
+Scan mode is set through the TAP's SCAN_MODE register while ``clk`` is stopped. It
+holds every clock gate open, bypasses both reset synchronizers, forces ``MEN``,
+``BIST_MEN`` and ``BIST_EN`` of every macro to 0 and enables ``scan_out``. A ``rst_n``
+pulse during the test does not leave scan mode. Shift runs at 25 MHz (40 ns) with
+``clk`` and ``axi_aclk`` driven alike, and capture at 140 MHz with ``axi_aclk`` at
+half that rate. The registers at the macro read pins capture the held outputs of
+disabled macros, which are unknown after power-up, so patterns must treat them as
+unknown. Scan nets take less than 8% of the routed signal wirelength.
+
+8.2 MBIST
+---------
+
+One controller runs March C- (10N operations) through the BIST port of every macro at
+140 MHz. The elements are up w0, up r0 w1, up r1 w0, down r0 w1, down r1 w0 and
+up r0, over addresses 0 to 255. The controller broadcasts address, operation and
+background on the MBIST bus, registered in the controller and again in each collar. A
+collar ignores addresses at or beyond its macro's depth, compares its registered read
+data with the expected background two cycles after a read and keeps a sticky fail
+bit.
+
+The macros are tested in two groups. The A ports of all 14 macros run in parallel, and
+then the B ports of C0 to C3. Each group takes 2,560 cycles, so a run takes about
+5,140 cycles from the synchronized request to done, against the limit of 20,000. If
+the MBIST power sets the IR drop (section 11), the A ports are split into two groups,
+which brings a run to about 7,700 cycles.
+
+A run follows the sequence below. The sequencer grants it only when no update runs
+and both weight banks are empty with no weight offered, so MBIST never destroys
+unsent weights and ``wgt_valid`` is never withdrawn. A weight consumer that stops
+therefore holds off MBIST as well as the updates.
+
+#. On the grant the ports are held, so ``dsp_ready``, ``path_ready`` and ``wgt_valid``
+   are 0 until the run ends. ``mbist_active`` rises, which clears CTRL.table_valid ten
+   cycles before the first macro access.
+#. After 4 cycles MBIST owns the macros. The port clock gates open and the
+   functional ``MEN`` is forced 0. The sticky fail bits are cleared.
+#. Two cycles later ``BIST_EN`` rises, and two cycles after that the March elements
+   run with ``BIST_MEN``.
+#. After the last operation ``BIST_MEN`` is 0 for two cycles before ``BIST_EN``
+   falls, and four cycles later MBIST lets go of the macros.
+#. Ingest empties its slot history, and the result (done, pass, fail and the lowest
+   failing macro index) is set.
+
+``BIST_EN`` changes only in a cycle in which ``MEN`` and ``BIST_MEN`` are 0, with both
+0 in the cycles before and after, on start, on completion and on abort, as the macro
+datasheet requires. Each port's clock gate stays open for a cycle after MBIST lets go
+and after ``BIST_EN`` falls, so that the macro sees an idle edge after every change.
+
+A falling request (a 0 written to MBIST_START, or ``trst_n``) aborts the run through
+the same closing steps. A core reset aborts it at once: ``BIST_MEN`` falls with the
+reset and ``BIST_EN`` one cycle later, by the late reset of section 7. After either
+abort the slot history is empty and the table is invalid, and the result is not set.
+Done stays 1 while the request stays 1 after a finished run. A finished run is not
+repeated until the request has been withdrawn.
+
+8.3 TAP
+-------
+
+The TAP follows IEEE 1149.1 with a 4-bit instruction register. Its instructions
+(IDCODE, BYPASS, MBIST_START, SCAN_MODE and MBIST_STATUS) are listed in Ataraxy-GRK
+interface, section 8 TAP and MBIST. ``tdo`` changes on the falling edge of ``tck`` and
+is 0 outside Shift-IR and Shift-DR. The TAP's copy of done is forced 0 from a
+MBIST_START write of 1 until the synchronized core done has been seen low, so a second
+run never reads the first run's flag. The MBIST status is readable through the TAP
+and through the register port.
+
+9 Clock gating and clock tree
+=============================
+
+Every clock gate is the latch-based ``sg13g2_slgcp_1`` behind its wrapper, with its
+test enable driven by scan mode. The gates and their enables are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Gate
+     - Enable
+   * - Each of the 18 macro ports
+     - a request in this or the previous cycle, MBIST active now or in the previous
+       cycle, or ``BIST_EN`` high now or in the previous cycle
+   * - Each MAC lane and the pivot unit
+     - ``upd_active``
+   * - Pulse builder datapath
+     - ``upd_start`` or ``upd_active``
+   * - Record intake parameter store
+     - a record accepted, or the scaling and clearing steps
+
+The ingest datapath has no gate of its own, because despreads arrive at all times.
+I0 to I3 are clocked only on a despread write, a read or a slot clear, and the C-bank
+ports open for each net-response write.
+
+The core tree has an insertion delay of at most 3.0 ns and a skew of at most 0.6 ns
+over all registers, lockup latches and the 18 macro clock ports, in all four modes at
+the slow corner with the 5% late derate. The despreader and combiner balance to the
+same tree. The ``clk`` pin sits on the south edge under the channel between the
+covariance columns. The tree is budgeted as below, and each clock gate drives at most
+512 registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Section
+     - Budget
+   * - Root buffer and trunk from the ``clk`` pin to the clock gates
+     - 1.6 ns
+   * - Clock gate and the levels below it
+     - 1.0 ns
+   * - Late derate and margin
+     - 0.4 ns
+
+The ``axi_aclk`` tree is built to the core tree's mean insertion delay, so the two
+clocks keep the edge alignment they have at the pins.
+
+10 Floorplan
+============
+
+The floorplan follows the data flow from the west edge to the east edge, and every
+SRAM's pins face the logic that uses them. The macros block Metal1 to Metal4 and
+Metal5 runs east to west, so no signal crosses a macro row from north to south. The
+macros are therefore placed in back-to-back pairs around interface strips that open
+onto named channels. The regions are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 50 32
+
+   * - Region
+     - Contents
+     - Place
+   * - Ingest stack
+     - I0 (R0) over strip A over I1 (MX), then I2 (R0) over strip B over I3 (MX)
+     - north-west, despread pins beside the strips
+   * - West channel
+     - at least 60 um between the ingest stack and C0, C2
+     - north to south
+   * - Lane band
+     - lanes in a row, pivot unit at the centre
+     - north-east, under C0 and C1 (R0, on the north edge) and over C2 and C3 (MX)
+   * - Centre channel
+     - 60 um between C0 and C1 and between C2 and C3
+     - clock trunk and the lane band's south exit
+   * - Corridor
+     - 60 um under C2 and C3
+     - joins both channels to the stacks below
+   * - Vector stack
+     - V0 (R0) over the vector strip over V1 (MX)
+     - under the corridor, 60 um west of the weight stack
+   * - Weight stack
+     - W0 (R0) over the weight strip over W1 (MX)
+     - under the corridor, on the east edge
+   * - Table stack
+     - P0 (R0) over the table strip over P1 (MX), strip in line with the vector
+       strip
+     - west edge, path pins beside it
+   * - Records and pulse builder
+     - record intake, pulse builder
+     - south-west, between the table and vector stacks
+   * - Control
+     - sequencer, register port, TAP, MBIST controller
+     - south, over the pin window
+
+Every bank that the pivot broadcast reads has its pins on the lane band's edge, so
+the broadcast never crosses a macro.
+
+The outline is derived from the cell area. The core area is the standard-cell area,
+including the scan registers, plus the macro area, divided by the utilization of 52%.
+The core is 1.4 times as wide as it is high, and the die adds a 10 um margin on each
+side. At the estimate of 760,000 um2 of cells at three lanes and the 924,700 um2 of
+macros, this gives a core of about 3.24 mm2 (2,130 x 1,521 um) and a die of about
+2,150 x 1,541 um. The outline is recomputed from the first synthesis by the floorplan
+script and will be stated here at RTL freeze. Utilization is measured as cell and
+macro area over core area on the final database.
+
+The stack sizes follow from the macro sizes, with 60 um strips and channels and a
+10 um halo around each macro. They are given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Stack
+     - Width
+     - Height
+   * - Covariance column
+     - 2 x 702.83 + 60 = 1,465.7 um
+     - 2 x 136.97 + lane band
+   * - Ingest stack
+     - 596.5 um
+     - 4 x 118.78 + 2 x 60 + 2 x 10 = 615.1 um
+   * - Vector and weight stacks
+     - 784.48 + 60 + 416.64 = 1,261.1 um
+     - 2 x 64.36 + 60 = 188.7 um (vector), 2 x 118.78 + 60 = 297.6 um (weight)
+   * - Table stack
+     - 236.8 um
+     - 2 x 118.78 + 60 = 297.6 um
+
+The lane band is as tall as the MAC array's cell area needs at the placement density
+of 62% over the column width less two halos, plus two halos. Three lanes, the array
+control and the pivot unit are estimated at 22,500 cells, about 450,000 um2 at the
+estimate's average of 20 um2 a cell, which gives a band of about 520 um. The east
+column (covariance rows and band, corridor and weight stack) is then about 1,150 um
+high, within the core height of 1,521 um. The ingest stack, the west channel and the
+covariance column need 596.5 + 60 + 1,465.7 = 2,122 um of core width, and the
+estimated core width of 2,130 um leaves a west channel of 68 um. A smaller design,
+such as two lanes, gives a narrower core, and the ingest stack then moves to the
+south-west beside the records. Each channel's track count is checked
+against its nets after global routing.
+
+The signal pins are placed as follows. The west edge carries 87 pins, the despread
+pins within the height of the ingest stack and the record pins beside the table stack.
+The east edge carries the 47 weight pins within the height of the weight stack. The
+south edge carries 132 pins: ``clk`` within 20 um of the covariance column's centre,
+``rst_n`` within 60 um of it, then the register port, the TAP and scan. The north edge
+carries no signal. Signals route on Metal2 to Metal5, with east and west pins on
+Metal3 and south pins on Metal2.
+
+11 Power grid and IR drop
+=========================
+
+The grid is listed below by layer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 60
+
+   * - Layer
+     - Straps
+     - Use
+   * - Metal1
+     - 0.44 um rails
+     - standard-cell rows, joined to TopMetal1 by via stacks
+   * - Metal5
+     - 2.0 um at 16 um pitch
+     - over each SRAM only, across its Metal4 supply pins (``VDD!`` and
+       ``VDDARRAY!`` to VDD, ``VSS!`` to VSS), joined to TopMetal1
+   * - TopMetal1
+     - 2.2 um at 75.6 um pitch
+     - north to south over the whole core
+   * - TopMetal2
+     - 2.2 um at 75.6 um pitch
+     - east to west, stopping short of the edge straps
+   * - TopMetal2 edge straps
+     - 10 um, 4 um apart
+     - one VDD and one VSS strap along each of the north and south edges
+
+Each edge strap carries three pins of its rail, at its west end, its middle and its
+east end, 20 um long. This gives six pins a rail, three on each of the north and south
+edges, and keeps VDD and VSS on separate straps. The 16 um pitch over the SRAMs lets a
+2 um VDD strap land on the ``VDDARRAY!`` window of the 64 x 64 macro, which covers
+only 18.9 um of its height.
+
+Static IR drop must stay within 2% of the supply per rail at 1.25 times the higher
+power of back-to-back updates and a full MBIST run. Because the drop scales with the
+power, this is 1.6% at the workload's own power, which is the limit that sign-off
+checks. The sign-off workload is whichever of the two runs draws more, and the other
+is reported alongside. The limit is the block's whole share, and the chip's grid
+outside the supply pins adds its own drop. Power and drop figures are estimates. Each
+SRAM is represented by its abstract and its Liberty power, and the drop inside a macro
+is not included.
+
+12 Verification data
+====================
+
+12.1 Test case files
+--------------------
+
+Each test case is a folder ``tests/cases/NAME`` written by the case generator from the
+reference model. All files are hexadecimal, one value a line, and are read by the
+testbench from the project root. They are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 68
+
+   * - File
+     - Lines
+     - Content
+   * - ``table.hex``
+     - 256
+     - 4 digits, pulse table entries 0 to 255 (193 to 255 are 0000)
+   * - ``events.hex``
+     - up to 8,192
+     - 13 digits, [51:48] event kind and the payload below, ending with kind F
+   * - ``expected.hex``
+     - 56 an update
+     - 10 digits, [37:32] ``wgt_exponent`` and [31:0] ``wgt_data``, in stream order
+   * - ``config.hex``
+     - 4
+     - clamp floor, number of updates, expected total clamp count, expected
+       history_short (0 or 1)
+
+The event kinds are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 60
+
+   * - Kind
+     - Event
+     - Payload
+   * - 0
+     - despread
+     - [34] last, [33] carrier, [32:29] symbol, [28:24] finger, [23:0] data
+   * - 1
+     - path record
+     - [47:0] record
+   * - 2
+     - idle on the despread stream
+     - number of cycles
+   * - 3
+     - idle on the record stream
+     - number of cycles
+   * - F
+     - end
+     -
+
+The testbench splits the events into two queues (kinds 0 and 2, kinds 1 and 3) and
+drives each in its own order and independently, each item waiting for its port's
+ready.
+
+12.2 Measured figures
+---------------------
+
+The testbench prints two figures that sign-off checks against the limits. They are
+listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 56 20
+
+   * - Figure
+     - Measured
+     - Limit
+   * - ``update_cycles``
+     - the longest update of the workload run, from the acceptance of the last path
+       record to the acceptance of the last weight
+     - 12,000 at three lanes
+   * - ``mbist_cycles``
+     - one MBIST run, from the synchronized request to done
+     - under 20,000
