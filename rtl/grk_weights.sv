@@ -8,7 +8,6 @@ module grk_weights (
   input  logic                rst_n,
   input  logic                scan_mode,
 
-
   input  logic                wres_valid,
   input  logic                wres_carrier,
   input  logic [4:0]          wres_index,
