@@ -218,8 +218,11 @@ Content               Bank                 Address
 ====================  ===================  =====================================
 Entry (i, k)          (i + k) mod 4        112c + R(i) + floor(k / 4)
 Net response i        i mod 4              224 + 7c + floor(i / 4)
-Unused                all                  238 to 255
+Reciprocal i          (i + 2) mod 4        238 + 7c + floor(i / 4)
+Unused                all                  252 to 255
 ====================  ===================  =====================================
+
+A reciprocal word holds m in bits 14 to 0 and n in bits 18 to 15.
 
 The net responses of both carriers arrive on the response port after each
 update start and are written into their words whenever the lane writes
@@ -227,39 +230,61 @@ leave the bank port free, so every update solves against its own copy. The
 pivot column and the solution vector are held in a 28-entry vector
 register of 38 bits (mantissas and exponent) inside the array.
 
-Port A of every bank carries reads and port B carries writes, except for
-the response writes, which take a free port B cycle, and the reads of
-pivot and response words during substitution, which use port B. A read of
-an entry is issued only after the previous write of that entry has been
-performed. The sequencer of the array holds each factorization step of a
-carrier until the writes of the carrier's previous step have left the lane
-pipelines, and the two carriers alternate. A read and a write of one
-address therefore never fall into one cycle, and no bypass is needed.
+Port A of every bank carries the reads of entries, and port B carries the
+lane writes. The response words and the reciprocal words are written on
+port B in cycles that no lane write takes, and substitution reads them on
+port B. An entry is read only after its previous write has been performed.
+The array holds a factorization step until the writes of the same
+carrier's previous step have left the lane pipelines, and it starts the
+noise pass only after the last write of the 17th vector. A read and a
+write of one address therefore never fall into one cycle, and no bypass is
+needed.
 
 9 Schedule
 ==========
 
 The lanes work in groups of ``LANES`` rows, one row per lane, in lockstep
-over the column index. The rows of a group lie in different banks at every
-step. The phases of an update are listed below.
+over the column index, so the rows of a group lie in different banks at
+every step. The phases of an update are listed below.
 
 #. Accumulation of carrier 0: 17 passes over the lower triangle, one per
-   vector, with the vector element of the column broadcast to every lane.
+   vector, from the bottom group of rows upwards. The vector element of the
+   column is broadcast to every lane. Each lane takes the element of its
+   next row from the broadcast, and the first pass ignores the old bank
+   contents.
 #. Noise pass of carrier 0: one entry per cycle as the noise stream
-   delivers it. The pass also finds the largest diagonal entry.
+   delivers it. The pass also finds the largest diagonal entry and the
+   first pivot.
 #. The same for carrier 1.
 #. Factorization: carrier 0 column j, carrier 1 column j, carrier 0 column
    j + 1 and so on. Each column first reads the pivot column into the vector
-   register, two entries a cycle. The lanes then update the rows in groups,
-   the first group starting with row j + 1, whose single update gives the
-   next pivot. The pivot is forwarded from that lane to the pivot unit. The
-   row multipliers of the next group are scaled while the current group
-   runs.
+   register, two entries a cycle. The central scaler forms the row
+   multipliers, and each lane queues up to two of them, so the multipliers
+   of the next group are ready when the current group ends. The groups run
+   from row j + 1 downwards. The single update of row j + 1 gives the next
+   pivot, which is forwarded from the write register of lane 0 to the pivot
+   unit.
 #. Substitution of carrier 0, forward and back, then its 28 weight writes.
    A group of rows first sums over the elements already known, then each
    row in turn waits for the element of the row above.
 #. The same for carrier 1. ``mac_done`` follows the 56th weight write.
 
-The pivot loop takes 10 cycles from the write of the final pivot to its
-first use, including the broadcast registers. With the carriers
-alternating, the loop is hidden except in the last few columns.
+The reciprocal reaches the scaler 7 cycles after the pivot is written, and
+the first multipliers of the next column leave the scaler 5 cycles after
+their entries arrive. The loop from a pivot to its first use in a lane is
+therefore about 16 cycles, and alternating the carriers hides it except in
+the last columns, where each column takes 15 to 20 cycles.
+
+The cycle counts of the phases were measured with the unit testbench, from
+``upd_start`` to ``mac_done``, with a new vector ready 84 cycles after each
+release and one noise entry per cycle. They are given in the table below.
+
+=================================  ===========  ===========  ===========
+Phase                              2 lanes      3 lanes      4 lanes
+=================================  ===========  ===========  ===========
+Accumulation, both carriers        7,445        5,269        4,181
+Noise passes, both carriers        842          842          842
+Factorization                      4,895        3,785        3,297
+Substitution and weights           2,153        2,137        2,087
+Total                              15,335       12,033       10,407
+=================================  ===========  ===========  ===========

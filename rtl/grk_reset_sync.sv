@@ -3,7 +3,9 @@
 // Reset synchronizer with scan bypass
 // ----------------------------------------------------------------------------
 
-module grk_reset_sync (
+module grk_reset_sync #(
+  parameter logic LATE_OUTPUT = 1'b1
+) (
   input  logic clk,
   input  logic rst_in_n,
   input  logic scan_mode,
@@ -20,7 +22,14 @@ module grk_reset_sync (
   always_ff @(posedge clk) begin
     stage1 <= rst_in_n;
     stage2 <= stage1;
-    stage3 <= stage2;
+  end
+
+  if (LATE_OUTPUT) begin : g_late
+    always_ff @(posedge clk) begin
+      stage3 <= stage2;
+    end
+  end else begin : g_no_late
+    assign stage3 = stage2;
   end
 
   // Scan bypass

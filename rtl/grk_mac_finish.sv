@@ -1,0 +1,347 @@
+// ----------------------------------------------------------------------------
+// grk_mac_finish.sv
+// Row multipliers and substitution row results
+// ----------------------------------------------------------------------------
+
+module grk_mac_finish (
+  input  logic               clk,
+  input  logic               rst_n,
+
+  // Reciprocal of the current pivot or row
+  input  logic [14:0]        recip_mantissa,
+  input  logic [3:0]         recip_shift,
+
+  // Row multiplier request
+  input  logic               scale_valid,
+  input  logic [31:0]        scale_data,
+  input  logic [1:0]         scale_lane,
+
+  output logic               scale_out_valid,
+  output logic [1:0]         scale_out_lane,
+  output logic [31:0]        scale_out_data,
+  output logic [5:0]         scale_out_shift,
+
+  // Substitution row
+  input  logic               finish_valid,
+  input  logic               finish_back,
+  input  logic [4:0]         finish_row,
+  input  logic signed [37:0] total_re,
+  input  logic signed [37:0] total_im,
+  input  logic signed [5:0]  total_exponent,
+  input  logic [31:0]        response,
+  input  logic [14:0]        row_mantissa,
+  input  logic [3:0]         row_shift,
+
+  output logic [4:0]         solution_row,
+  input  logic [37:0]        solution_data,
+
+  output logic               result_valid,
+  output logic [4:0]         result_row,
+  output logic [37:0]        result_data
+);
+
+  logic               valid_q;
+  logic [1:0]         back_q;
+  logic [1:0][4:0]    row_q;
+  logic signed [38:0] difference_re_q;
+  logic signed [38:0] difference_im_q;
+  logic signed [7:0]  difference_scale_q;
+
+  logic               product_valid_q;
+  logic               product_finish_q;
+  logic               product_back_q;
+  logic [4:0]         product_row_q;
+  logic [1:0]         product_lane_q;
+  logic signed [31:0] product_re_q;
+  logic signed [31:0] product_im_q;
+  logic signed [7:0]  product_scale_q;
+
+  logic [1:0]         scaled_valid_q;
+  logic [1:0]         scaled_finish_q;
+  logic [1:0]         scaled_back_q;
+  logic [1:0][4:0]    scaled_row_q;
+  logic [1:0][1:0]    scaled_lane_q;
+
+  logic               sum_valid_q;
+  logic [4:0]         sum_row_q;
+  logic signed [33:0] sum_re_q;
+  logic signed [33:0] sum_im_q;
+  logic signed [7:0]  sum_scale_q;
+
+  logic [1:0]         added_valid_q;
+  logic [1:0][4:0]    added_row_q;
+
+  logic signed [38:0] base_re;
+  logic signed [38:0] base_im;
+  logic signed [15:0] difference_m_re;
+  logic signed [15:0] difference_m_im;
+  logic signed [5:0]  difference_exponent;
+  logic signed [15:0] factor_re;
+  logic signed [15:0] factor_im;
+  logic signed [7:0]  factor_scale;
+  logic signed [15:0] scaled_re;
+  logic signed [15:0] scaled_im;
+  logic signed [5:0]  scaled_exponent;
+  logic signed [5:0]  solution_exponent;
+  logic signed [5:0]  top_exponent;
+  logic signed [15:0] added_re;
+  logic signed [15:0] added_im;
+  logic signed [5:0]  added_exponent;
+
+  // ==========================================================================
+  // Response minus the row total
+  // ==========================================================================
+
+  function automatic logic signed [38:0] align_response(input logic signed [15:0] value,
+                                                        input logic signed [5:0]  amount);
+    logic signed [38:0] wide;
+    wide = 39'(value) <<< 15;
+    if (amount > 6'sd0) begin
+      wide = (wide + (39'sd1 <<< (amount - 6'sd1))) >>> amount;
+    end
+    return wide;
+  endfunction
+
+  assign base_re = finish_back ? '0 : align_response(response[15:0], total_exponent);
+  assign base_im = finish_back ? '0 : align_response(response[31:16], total_exponent);
+
+  always_ff @(posedge clk) begin
+    difference_re_q    <= base_re - 39'(total_re);
+    difference_im_q    <= base_im - 39'(total_im);
+    difference_scale_q <= 8'(total_exponent) - 8'sd30;
+  end
+
+  grk_mac_norm #(
+    .WIDTH (39)
+  ) u_difference (
+    .clk          (clk),
+    .x_re         (difference_re_q),
+    .x_im         (difference_im_q),
+    .scale        (difference_scale_q),
+    .exponent_max (8'sd31),
+    .m_re         (difference_m_re),
+    .m_im         (difference_m_im),
+    .exponent     (difference_exponent)
+  );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      valid_q <= 1'b0;
+    end else begin
+      valid_q <= finish_valid;
+    end
+  end
+
+  logic [1:0][14:0] row_mantissa_q;
+  logic [1:0][3:0]  row_shift_q;
+
+  always_ff @(posedge clk) begin
+    back_q         <= {back_q[0], finish_back};
+    row_q          <= {row_q[0], finish_row};
+    row_mantissa_q <= {row_mantissa_q[0], row_mantissa};
+    row_shift_q    <= {row_shift_q[0], row_shift};
+  end
+
+  // ==========================================================================
+  // Product with the reciprocal
+  // ==========================================================================
+
+  logic [1:0]  scale_lane_q;
+  logic [31:0] scale_data_q;
+  logic        scale_valid_q;
+  logic        finish_ready;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      scale_valid_q <= 1'b0;
+    end else begin
+      scale_valid_q <= scale_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    scale_data_q <= scale_data;
+    scale_lane_q <= scale_lane;
+  end
+
+  // The difference leaves its normalizer two cycles after the row is taken.
+  logic [1:0] pending_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pending_q <= '0;
+    end else begin
+      pending_q <= {pending_q[0], valid_q};
+    end
+  end
+
+  assign finish_ready = pending_q[1];
+
+  logic        ready_back_q;
+  logic [4:0]  ready_row_q;
+  logic [14:0] ready_mantissa_q;
+  logic [3:0]  ready_shift_q;
+
+  always_ff @(posedge clk) begin
+    ready_back_q     <= back_q[1];
+    ready_row_q      <= row_q[1];
+    ready_mantissa_q <= row_mantissa_q[1];
+    ready_shift_q    <= row_shift_q[1];
+  end
+
+  logic [14:0] mantissa;
+  logic [3:0]  shift;
+
+  assign mantissa = finish_ready ? ready_mantissa_q : recip_mantissa;
+  assign shift    = finish_ready ? ready_shift_q : recip_shift;
+
+  assign factor_re    = finish_ready ? difference_m_re : scale_data_q[15:0];
+  assign factor_im    = finish_ready ? difference_m_im : scale_data_q[31:16];
+  assign factor_scale = finish_ready ? 8'(difference_exponent) - 8'sd15 : -8'sd15;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      product_valid_q <= 1'b0;
+    end else begin
+      product_valid_q <= finish_ready | scale_valid_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    product_re_q     <= factor_re * $signed({1'b0, mantissa});
+    product_im_q     <= factor_im * $signed({1'b0, mantissa});
+    product_scale_q  <= factor_scale + 8'(shift) - 8'sd14;
+    product_finish_q <= finish_ready;
+    product_back_q   <= ready_back_q;
+    product_row_q    <= ready_row_q;
+    product_lane_q   <= scale_lane_q;
+  end
+
+  grk_mac_norm #(
+    .WIDTH (32)
+  ) u_scaled (
+    .clk          (clk),
+    .x_re         (product_re_q),
+    .x_im         (product_im_q),
+    .scale        (product_scale_q),
+    .exponent_max (product_finish_q ? 8'sd31 : 8'sd15),
+    .m_re         (scaled_re),
+    .m_im         (scaled_im),
+    .exponent     (scaled_exponent)
+  );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      scaled_valid_q <= '0;
+    end else begin
+      scaled_valid_q <= {scaled_valid_q[0], product_valid_q};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    scaled_finish_q <= {scaled_finish_q[0], product_finish_q};
+    scaled_back_q   <= {scaled_back_q[0], product_back_q};
+    scaled_row_q    <= {scaled_row_q[0], product_row_q};
+    scaled_lane_q   <= {scaled_lane_q[0], product_lane_q};
+  end
+
+  // ==========================================================================
+  // Row multiplier output
+  // ==========================================================================
+
+  assign scale_out_valid = scaled_valid_q[1] & ~scaled_finish_q[1];
+  assign scale_out_lane  = scaled_lane_q[1];
+  assign scale_out_data  = {scaled_im, scaled_re};
+  assign scale_out_shift = 6'(6'sd15 - scaled_exponent);
+
+  // ==========================================================================
+  // Back substitution: solution of the forward pass plus the correction
+  // ==========================================================================
+
+  // The forward solution of the row is read one cycle ahead and registered.
+  logic        solution_read;
+  logic [37:0] solution_q;
+
+  assign solution_read     = scaled_valid_q[1] & scaled_finish_q[1] & scaled_back_q[1];
+  assign solution_row      = scaled_row_q[0];
+  assign solution_exponent = solution_q[37:32];
+
+  always_ff @(posedge clk) begin
+    solution_q <= solution_data;
+  end
+  assign top_exponent      = (solution_exponent > scaled_exponent) ? solution_exponent : scaled_exponent;
+
+  function automatic logic signed [32:0] align_float(input logic signed [15:0] value,
+                                                     input logic [6:0]         amount);
+    logic signed [33:0] wide;
+    logic [6:0]         limited;
+    limited = (amount > 7'd33) ? 7'd33 : amount;
+    wide = 34'(value) <<< 16;
+    if (limited != 7'd0) begin
+      wide = (wide + (34'sd1 <<< (limited - 7'd1))) >>> limited;
+    end
+    return wide[32:0];
+  endfunction
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sum_valid_q <= 1'b0;
+    end else begin
+      sum_valid_q <= solution_read;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    sum_re_q    <= 34'(align_float(solution_q[15:0], 7'(top_exponent - solution_exponent)))
+                 + 34'(align_float(scaled_re, 7'(top_exponent - scaled_exponent)));
+    sum_im_q    <= 34'(align_float(solution_q[31:16], 7'(top_exponent - solution_exponent)))
+                 + 34'(align_float(scaled_im, 7'(top_exponent - scaled_exponent)));
+    sum_scale_q <= 8'(top_exponent) - 8'sd31;
+    sum_row_q   <= scaled_row_q[1];
+  end
+
+  grk_mac_norm #(
+    .WIDTH (34)
+  ) u_added (
+    .clk          (clk),
+    .x_re         (sum_re_q),
+    .x_im         (sum_im_q),
+    .scale        (sum_scale_q),
+    .exponent_max (8'sd31),
+    .m_re         (added_re),
+    .m_im         (added_im),
+    .exponent     (added_exponent)
+  );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      added_valid_q <= '0;
+    end else begin
+      added_valid_q <= {added_valid_q[0], sum_valid_q};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    added_row_q <= {added_row_q[0], sum_row_q};
+  end
+
+  // ==========================================================================
+  // Row result
+  // ==========================================================================
+
+  logic forward_done;
+
+  assign forward_done = scaled_valid_q[1] & scaled_finish_q[1] & ~scaled_back_q[1];
+
+  always_comb begin
+    result_valid = forward_done | added_valid_q[1];
+    if (added_valid_q[1]) begin
+      result_row  = added_row_q[1];
+      result_data = {added_exponent, added_im, added_re};
+    end else begin
+      result_row  = scaled_row_q[1];
+      result_data = {scaled_exponent, scaled_im, scaled_re};
+    end
+  end
+
+endmodule

@@ -1,0 +1,190 @@
+// ----------------------------------------------------------------------------
+// grk_pivot_recip.sv
+// Pivot clamp and reciprocal
+// ----------------------------------------------------------------------------
+
+module grk_pivot_recip #(
+  parameter int TAG_WIDTH = 6
+) (
+  input  logic                 clk,
+  input  logic                 rst_n,
+
+  input  logic                 in_valid,
+  input  logic signed [15:0]   in_pivot,
+  input  logic                 in_present,
+  input  logic                 in_count,
+  input  logic [TAG_WIDTH-1:0] in_tag,
+  input  logic [14:0]          floor_limit,
+
+  output logic                 out_valid,
+  output logic [14:0]          out_mantissa,
+  output logic [3:0]           out_shift,
+  output logic [TAG_WIDTH-1:0] out_tag,
+  output logic                 clamp_event
+);
+
+  localparam int STAGES = 6;
+
+  // ==========================================================================
+  // Seed table
+  // ==========================================================================
+
+  function automatic logic [8:0] seed_entry(input int position);
+    int divisor;
+    divisor = 2 * position + 257;
+    return 9'((2 * (1 << 18) + divisor) / (2 * divisor) - 512);
+  endfunction
+
+  function automatic logic [127:0][8:0] seed_table();
+    logic [127:0][8:0] table_value;
+    for (int position = 0; position < 128; position++) begin
+      table_value[position] = seed_entry(position);
+    end
+    return table_value;
+  endfunction
+
+  localparam logic [127:0][8:0] SEED = seed_table();
+
+  logic [STAGES-1:0]                valid_q;
+  logic [STAGES-1:0][TAG_WIDTH-1:0] tag_q;
+
+  logic [14:0]        pivot_q;
+  logic               clamp_q;
+  logic [14:0]        normal_q;
+  logic [3:0]         shift_q;
+  logic [3:0]         shift2_q;
+  logic [3:0]         shift3_q;
+  logic [3:0]         shift4_q;
+  logic [14:0]        normal2_q;
+  logic [14:0]        seed_q;
+  logic [14:0]        seed2_q;
+  logic [14:0]        seed3_q;
+  logic signed [11:0] error_q;
+  logic signed [26:0] step_q;
+
+  logic               below_floor;
+  logic [3:0]         leading;
+  logic [14:0]        seed_value;
+  logic [29:0]        error_product;
+  logic signed [30:0] error_offset;
+  logic signed [26:0] step_product;
+  logic signed [16:0] newton;
+
+  // ==========================================================================
+  // Valid and tag pipeline
+  // ==========================================================================
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      valid_q <= '0;
+    end else begin
+      valid_q <= {valid_q[STAGES-2:0], in_valid};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    tag_q <= {tag_q[STAGES-2:0], in_tag};
+  end
+
+  assign out_valid = valid_q[STAGES-1];
+  assign out_tag   = tag_q[STAGES-1];
+
+  // ==========================================================================
+  // Stage 1: clamp to the floor
+  // ==========================================================================
+
+  assign below_floor = in_pivot < $signed({1'b0, floor_limit});
+
+  always_ff @(posedge clk) begin
+    if (!in_present) begin
+      pivot_q <= 15'h7FFF;
+    end else if (below_floor) begin
+      pivot_q <= floor_limit;
+    end else begin
+      pivot_q <= in_pivot[14:0];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      clamp_q <= 1'b0;
+    end else begin
+      clamp_q <= in_valid & in_present & in_count & below_floor;
+    end
+  end
+
+  assign clamp_event = clamp_q;
+
+  // ==========================================================================
+  // Stage 2: leading zeros and normalizing shift
+  // ==========================================================================
+
+  always_comb begin
+    leading = 4'd14;
+    for (int bit_index = 0; bit_index < 15; bit_index++) begin
+      if (pivot_q[bit_index]) begin
+        leading = 4'(14 - bit_index);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    normal_q <= pivot_q << leading;
+    shift_q  <= leading;
+  end
+
+  // ==========================================================================
+  // Stage 3: seed
+  // ==========================================================================
+
+  assign seed_value = {1'b1, SEED[normal_q[13:7]], 5'b0};
+
+  always_ff @(posedge clk) begin
+    seed_q    <= seed_value;
+    normal2_q <= normal_q;
+    shift2_q  <= shift_q;
+  end
+
+  // ==========================================================================
+  // Stage 4: error of the seed
+  // ==========================================================================
+
+  assign error_product = normal2_q * seed_q;
+  assign error_offset  = $signed({1'b0, error_product}) - 31'sd536870912 + 31'sd1024;
+
+  always_ff @(posedge clk) begin
+    error_q  <= 12'(error_offset >>> 11);
+    seed2_q  <= seed_q;
+    shift3_q <= shift2_q;
+  end
+
+  // ==========================================================================
+  // Stage 5: Newton product
+  // ==========================================================================
+
+  assign step_product = $signed({1'b0, seed2_q}) * error_q;
+
+  always_ff @(posedge clk) begin
+    step_q   <= step_product;
+    seed3_q  <= seed2_q;
+    shift4_q <= shift3_q;
+  end
+
+  // ==========================================================================
+  // Stage 6: Newton step and output register
+  // ==========================================================================
+
+  assign newton = $signed({2'b0, seed3_q}) - 17'((step_q + 27'sd131072) >>> 18);
+
+  always_ff @(posedge clk) begin
+    if (newton > 17'sd32767) begin
+      out_mantissa <= 15'h7FFF;
+    end else if (newton < 17'sd16384) begin
+      out_mantissa <= 15'h4000;
+    end else begin
+      out_mantissa <= newton[14:0];
+    end
+    out_shift <= shift4_q;
+  end
+
+endmodule
