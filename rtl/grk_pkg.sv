@@ -9,7 +9,7 @@ package grk_pkg;
   // Sizes
   // ==========================================================================
 
-  localparam int LANES    = 3;
+  localparam int LANES    = 2;
   localparam int FINGERS  = 28;
   localparam int PATHS    = 6;
   localparam int OFFSETS  = 17;
