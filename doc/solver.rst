@@ -258,22 +258,53 @@ every step. The phases of an update are listed below.
 #. The same for carrier 1.
 #. Factorization: carrier 0 column j, carrier 1 column j, carrier 0 column
    j + 1 and so on. Each column first reads the pivot column into the vector
-   register, two entries a cycle. The central scaler forms the row
-   multipliers, and each lane queues up to two of them, so the multipliers
-   of the next group are ready when the current group ends. The groups run
-   from row j + 1 downwards. The single update of row j + 1 gives the next
-   pivot, which is forwarded from the write register of lane 0 to the pivot
-   unit.
+   register, two entries a cycle. The scaler at the centre of the lane band
+   forms the row multipliers, one a cycle, and each lane queues up to two of
+   them, so the multipliers of the next group are ready when the current
+   group ends. The groups run from row j + 1 downwards. The single update of
+   row j + 1 gives the next pivot, which is forwarded from the write register
+   of lane 0 to the pivot unit.
 #. Substitution of carrier 0, forward and back, then its 28 weight writes.
    A group of rows first sums over the elements already known, then each
    row in turn waits for the element of the row above.
 #. The same for carrier 1. ``mac_done`` follows the 56th weight write.
 
-The reciprocal reaches the scaler 7 cycles after the pivot is written, and
-the first multipliers of the next column leave the scaler 5 cycles after
-their entries arrive. The loop from a pivot to its first use in a lane is
-therefore about 16 cycles, and alternating the carriers hides it except in
-the last columns, where each column takes 15 to 20 cycles.
+The scaler takes each entry of the pivot column before the reciprocal is
+known and shifts it to a full 16-bit width. Its product with the reciprocal
+mantissa then needs a normalizing shift of 14 or 15 only, which gives the
+float of section 4.3 bit for bit. A group issues in the cycle in which the
+multiplier of its last lane is formed. Column elements skip the three
+pipeline stages that only the vector reads need, and a multiplier that
+arrives with the first element of its row goes straight into the lane's row
+register. The pivot loop, from the lane result register that holds the
+final D\ :sub:`j` to the first lane product with its row multiplier, is
+listed below for two lanes.
+
+=====  ==========================================================================
+Cycle  Register stage
+=====  ==========================================================================
+0      lane result register holds D\ :sub:`j`
+1      pivot unit input register, after the clamp, the leading-zero count and
+       the normalizing shift
+2      seed from the 128-entry table
+3      Newton step, error term of d x\ :sub:`0`
+4      Newton step, product x\ :sub:`0` e
+5      rounding and limit, reciprocal register of the carrier
+6      scaler product of the first row of the group
+7      broadcast register with the first column element, while the multiplier of
+       the second lane is rounded on its way into that lane
+8      lane input register
+9      first lane product
+=====  ==========================================================================
+
+Each further lane of a group adds one cycle, so the loop is 10 cycles at
+three lanes and 11 at four. The unit testbench times every column. The
+reciprocal register is loaded 5 cycles after D\ :sub:`j` in every column,
+and the first lane product follows the issue of a group by 3 cycles. In the
+test cases the lanes never wait for a reciprocal. Alternating the carriers
+hides the loop in every column, and in the last columns the read of the
+pivot column from the banks sets the pace, so that the first lane product
+follows D\ :sub:`j` by 14 cycles at the least.
 
 The cycle counts of the phases were measured with the unit testbench, from
 ``upd_start`` to ``mac_done``, with a new vector ready 84 cycles after each
@@ -282,9 +313,8 @@ release and one noise entry per cycle. They are given in the table below.
 =================================  ===========  ===========  ===========
 Phase                              2 lanes      3 lanes      4 lanes
 =================================  ===========  ===========  ===========
-Accumulation, both carriers        7,445        5,269        4,181
-Noise passes, both carriers        842          842          842
-Factorization                      4,895        3,785        3,297
-Substitution and weights           2,153        2,137        2,087
-Total                              15,335       12,033       10,407
+Accumulation and noise passes      8,300        6,124        5,036
+Factorization                      4,581        3,489        2,979
+Substitution and weights           2,133        2,117        2,067
+Total                              15,014       11,730       10,082
 =================================  ===========  ===========  ===========

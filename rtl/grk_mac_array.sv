@@ -157,8 +157,9 @@ module grk_mac_array
 
   logic [3:0]              load_group_q;
   logic [1:0]              load_lane_q;
-  logic [3:0]              loaded_group_q;
-  logic [1:0]              loaded_lane_q;
+  logic [3:0]              fired_group_q;
+  logic [1:0]              fired_lane_q;
+  logic                    scale_held_q;
   logic [3:0]              issued_group_q;
   logic [3:0]              group_q;
 
@@ -180,6 +181,8 @@ module grk_mac_array
   logic                    step_begin;
   logic                    recip_take;
   logic                    recip_taken_q;
+  logic                    recip_arrival;
+  logic [15:0]             corner_pivot_q;
   logic [6:0]              load_base_q;
 
   // ==========================================================================
@@ -265,7 +268,7 @@ module grk_mac_array
   logic [4:0]              group_last;
   logic                    solution_ready;
   logic                    serial_term;
-  logic                    group_loaded;
+  logic                    group_ready;
   logic                    noise_last;
   logic                    common_empty;
   logic [3:0]              corner_shift;
@@ -285,7 +288,6 @@ module grk_mac_array
   end
 
   assign group_last     = (base_q + 7'(LANES) - 7'sd1 > 7'sd27) ? 5'd27 : 5'(base_q + 7'(LANES) - 7'sd1);
-  assign group_loaded   = loaded_group_q > group_q;
   assign noise_last     = (noise_row_q == 5'd27) && (noise_column_q == 5'd27);
   assign common_empty   = back_q ? (base_q == 7'sd27) : (base_q == 7'sd0);
   assign solution_ready = solution_valid_q[index_q];
@@ -343,7 +345,7 @@ module grk_mac_array
         issue.fetch_address[1] = entry_address(carrier_q, index_q + 5'd1, step_q);
       end
       STATE_GROUP: begin
-        issue.valid = group_loaded;
+        issue.valid = group_ready;
         issue.kind  = KIND_COLUMN;
         issue.pivot = (group_q == 4'd0) && (index_q == step_next);
         for (int lane = 0; lane < LANES; lane++) begin
@@ -522,7 +524,7 @@ module grk_mac_array
           end
         end
         STATE_GROUP: begin
-          if (group_loaded) begin
+          if (group_ready) begin
             index_q <= index_q + 5'd1;
             if (index_q == step_next) begin
               issued_group_q <= group_q + 4'd1;
@@ -709,11 +711,15 @@ module grk_mac_array
 
   element_t          lane_read;
   element_t          fetch_read;
+  logic              lane_read_early;
   logic              lane_read_rmw;
 
-  assign lane_read_rmw = element_q[4].kind inside {KIND_VECTOR, KIND_NOISE, KIND_COLUMN};
-  assign lane_read     = (element_q[1].kind == KIND_SOLUTION) ? element_q[1] : element_q[4];
-  assign fetch_read    = element_q[4];
+  // Column and solution elements read three stages earlier than vector and
+  // noise elements, and are not read again when they pass the later stage.
+  assign lane_read_early = element_q[1].kind inside {KIND_SOLUTION, KIND_COLUMN};
+  assign lane_read_rmw   = element_q[4].kind inside {KIND_VECTOR, KIND_NOISE};
+  assign lane_read       = lane_read_early ? element_q[1] : element_q[4];
+  assign fetch_read    = element_q[1];
 
   always_comb begin
     a_req  = '0;
@@ -721,7 +727,7 @@ module grk_mac_array
     for (int bank = 0; bank < BANKS; bank++) begin
       for (int lane = 0; lane < LANES; lane++) begin
         if (lane_read.valid && lane_read.operate[lane] && lane_read.bank[lane] == 2'(bank)
-            && (lane_read.kind == KIND_SOLUTION || lane_read_rmw)) begin
+            && (lane_read_early || lane_read_rmw)) begin
           a_req[bank]  = 1'b1;
           a_addr[bank] = a_addr[bank] | lane_read.address[lane];
         end
@@ -747,7 +753,14 @@ module grk_mac_array
   logic              recip_go;
   logic              hold_go;
 
-  assign lane_write = element_q[8];
+  always_comb begin
+    if (element_q[5].kind == KIND_COLUMN) begin
+      lane_write = element_q[5];
+    end else begin
+      lane_write       = element_q[8];
+      lane_write.valid = element_q[8].valid && element_q[8].kind != KIND_COLUMN;
+    end
+  end
   assign row_read   = element_q[4];
 
   always_comb begin
@@ -866,7 +879,7 @@ module grk_mac_array
   always_comb begin
     if (noise_pivot) begin
       pivot_in_valid   = 1'b1;
-      pivot_in_value   = shift_saturate(corner_q[carrier_q], corner_shift);
+      pivot_in_value   = corner_pivot_q;
       pivot_in_present = present_q[carrier_q][0];
       pivot_in_tag     = {carrier_q, 5'd0};
     end else begin
@@ -923,6 +936,12 @@ module grk_mac_array
     end
   end
 
+  // The shifted corner entry is registered ahead of the pivot unit, whose
+  // first stage holds the clamp and the normalizing shift.
+  always_ff @(posedge clk) begin
+    corner_pivot_q <= shift_saturate(corner_q[carrier_q], corner_shift);
+  end
+
   // ==========================================================================
   // Reciprocals of the pivots
   // ==========================================================================
@@ -930,8 +949,11 @@ module grk_mac_array
   // The pivot column is fetched before the reciprocal is known, which only
   // the row multipliers need.
   assign step_begin = (state_q == STATE_STEP_WAIT) && (quiet_q[carrier_q] == '0);
-  assign recip_take = (state_q == STATE_FETCH || state_q == STATE_GROUP) && !recip_taken_q
-                   && recip_ready_q[carrier_q];
+  // A reciprocal that the waiting step needs is taken as it leaves the
+  // pivot unit.
+  assign recip_arrival = pivot_out_valid && pivot_out_tag[5] == carrier_q;
+  assign recip_take    = (state_q == STATE_FETCH || state_q == STATE_GROUP) && !recip_taken_q
+                      && (recip_ready_q[carrier_q] || recip_arrival);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -947,7 +969,7 @@ module grk_mac_array
       end
       for (int carrier = 0; carrier < 2; carrier++) begin
         if (issue.valid && issue.carrier == 1'(carrier) && issue.kind == KIND_COLUMN) begin
-          quiet_q[carrier] <= 4'd5;
+          quiet_q[carrier] <= 4'd3;
         end else if (quiet_q[carrier] != '0) begin
           quiet_q[carrier] <= quiet_q[carrier] - 4'd1;
         end
@@ -955,10 +977,10 @@ module grk_mac_array
       for (int carrier = 0; carrier < 2; carrier++) begin
         if (upd_start) begin
           recip_ready_q[carrier] <= 1'b0;
-        end else if (pivot_out_valid && pivot_out_tag[5] == 1'(carrier)) begin
-          recip_ready_q[carrier] <= 1'b1;
         end else if (recip_take && carrier_q == 1'(carrier)) begin
           recip_ready_q[carrier] <= 1'b0;
+        end else if (pivot_out_valid && pivot_out_tag[5] == 1'(carrier)) begin
+          recip_ready_q[carrier] <= 1'b1;
         end
       end
       if (pivot_out_valid) begin
@@ -977,7 +999,7 @@ module grk_mac_array
       recip_data_q                   <= {13'd0, pivot_out_shift, pivot_out_mantissa};
     end
     if (recip_take) begin
-      recip_q <= recip_next_q[carrier_q];
+      recip_q <= recip_ready_q[carrier_q] ? recip_next_q[carrier_q] : {pivot_out_shift, pivot_out_mantissa};
     end
   end
 
@@ -987,33 +1009,44 @@ module grk_mac_array
 
   logic [6:0]  load_row;
   logic        load_issue;
-  logic [6:0]  loaded_first;
-  logic [6:0]  loaded_size;
+  logic        scale_fire;
+  logic [6:0]  fired_first;
+  logic [6:0]  fired_size;
+  logic        fire_completes;
   logic        scale_out_valid;
   logic [1:0]  scale_out_lane;
   logic [31:0] scale_out_data;
   logic [5:0]  scale_out_shift;
 
-  assign load_row     = load_base_q + 7'(load_lane_q);
-  assign load_issue   = (state_q == STATE_FETCH || state_q == STATE_GROUP)
-                     && recip_taken_q && load_row <= 7'd27 && load_group_q <= issued_group_q + 4'd1
-                     && solution_valid_q[5'(load_row)];
-  assign loaded_first = 7'(step_next) + 7'(loaded_group_q) * 7'(LANES);
-  assign loaded_size  = (7'd28 - loaded_first < 7'(LANES)) ? 7'd28 - loaded_first : 7'(LANES);
+  // Entries are loaded into the scaler before the reciprocal is known, and
+  // each one is multiplied as soon as the reciprocal of its step is taken. A
+  // group issues in the cycle in which the multiplier of its last lane is
+  // formed, and that multiplier meets its first element in the lane.
+  assign load_row       = load_base_q + 7'(load_lane_q);
+  assign scale_fire     = scale_held_q && recip_taken_q;
+  assign load_issue     = (state_q == STATE_FETCH || state_q == STATE_GROUP)
+                       && load_row <= 7'd27 && load_group_q <= issued_group_q + 4'd1
+                       && solution_valid_q[5'(load_row)] && (!scale_held_q || scale_fire);
+  assign fired_first    = 7'(step_next) + 7'(fired_group_q) * 7'(LANES);
+  assign fired_size     = (7'd28 - fired_first < 7'(LANES)) ? 7'd28 - fired_first : 7'(LANES);
+  assign fire_completes = scale_fire && 7'(fired_lane_q) + 7'd1 == fired_size;
+  assign group_ready    = (fired_group_q > group_q) || (fire_completes && fired_group_q == group_q);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      load_group_q   <= '0;
-      load_base_q    <= '0;
-      load_lane_q    <= '0;
-      loaded_group_q <= '0;
-      loaded_lane_q  <= '0;
+      load_group_q  <= '0;
+      load_base_q   <= '0;
+      load_lane_q   <= '0;
+      fired_group_q <= '0;
+      fired_lane_q  <= '0;
+      scale_held_q  <= 1'b0;
     end else if (step_begin) begin
-      load_group_q   <= '0;
-      load_base_q    <= 7'(step_next);
-      load_lane_q    <= '0;
-      loaded_group_q <= '0;
-      loaded_lane_q  <= '0;
+      load_group_q  <= '0;
+      load_base_q   <= 7'(step_next);
+      load_lane_q   <= '0;
+      fired_group_q <= '0;
+      fired_lane_q  <= '0;
+      scale_held_q  <= 1'b0;
     end else begin
       if (load_issue) begin
         load_lane_q <= load_lane_q + 2'd1;
@@ -1023,11 +1056,16 @@ module grk_mac_array
           load_base_q  <= load_base_q + 7'(LANES);
         end
       end
-      if (scale_out_valid) begin
-        loaded_lane_q <= loaded_lane_q + 2'd1;
-        if (7'(loaded_lane_q) + 7'd1 == loaded_size) begin
-          loaded_lane_q  <= '0;
-          loaded_group_q <= loaded_group_q + 4'd1;
+      if (load_issue) begin
+        scale_held_q <= 1'b1;
+      end else if (scale_fire) begin
+        scale_held_q <= 1'b0;
+      end
+      if (scale_fire) begin
+        fired_lane_q <= fired_lane_q + 2'd1;
+        if (fire_completes) begin
+          fired_lane_q  <= '0;
+          fired_group_q <= fired_group_q + 4'd1;
         end
       end
     end
@@ -1061,7 +1099,7 @@ module grk_mac_array
   end
 
   assign solution_word = solution_q[solution_address];
-  assign fetch_data    = element_q[6];
+  assign fetch_data    = element_q[3];
 
   always_ff @(posedge solve_clk) begin
     for (int slot = 0; slot < 2; slot++) begin
@@ -1120,7 +1158,9 @@ module grk_mac_array
   logic [5:0]              bus_term_shift_q;
   logic [5:0]              bus_align_shift_q;
 
-  assign source          = element_q[2];
+  // Column elements skip the first three stages, which only the vector
+  // reads need, so that the pivot loop stays short.
+  assign source          = (issue.valid && issue.kind == KIND_COLUMN) ? issue : element_q[2];
   assign source_word     = solution_q[source.index];
   assign source_base     = source.group_start ? (back_q ? -6'sd32 : 6'sd0) : run_exponent_q;
   assign source_exponent = source_word[37:32];
@@ -1178,7 +1218,7 @@ module grk_mac_array
   assign start_exponent  = (pass_begin ? (state_q == STATE_PASS_END) : back_q) ? -6'sd32 : 6'sd0;
   assign mode_accumulate = state_q inside {STATE_COMMON, STATE_SERIAL, STATE_PASS_END};
   assign mode_subtract   = state_q inside {STATE_STEP_WAIT, STATE_FETCH, STATE_GROUP, STATE_SOLVE_WAIT};
-  assign lane_data       = (element_q[3].kind == KIND_SOLUTION) ? element_q[3] : element_q[6];
+  assign lane_data       = (element_q[3].kind inside {KIND_SOLUTION, KIND_COLUMN}) ? element_q[3] : element_q[6];
 
   // The noise multiplier is loaded once the last vector group has taken its
   // own multipliers.
@@ -1244,9 +1284,10 @@ module grk_mac_array
     .rst_n           (rst_n),
     .recip_mantissa  (recip_q[14:0]),
     .recip_shift     (recip_q[18:15]),
-    .scale_valid     (load_issue),
+    .scale_load      (load_issue),
     .scale_data      (solution_word[31:0]),
     .scale_lane      (load_lane_q),
+    .scale_fire      (scale_fire),
     .scale_out_valid (scale_out_valid),
     .scale_out_lane  (scale_out_lane),
     .scale_out_data  (scale_out_data),
@@ -1332,27 +1373,50 @@ module grk_mac_array
 
   assign weight_shift = 8'(top_exponent_q) - 8'($signed(solution_word[37:32])) - weight_excess;
 
+  // The word and its shift are registered before the rounding shift, which
+  // keeps the solution register read apart from the output register.
+  logic              weight_valid_q;
+  logic              weight_done_q;
+  logic              weight_carrier_q;
+  logic [4:0]        weight_index_q;
+  logic [31:0]       weight_word_q;
+  logic signed [7:0] weight_shift_q;
+  logic [5:0]        weight_exponent_q;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      wres_valid <= 1'b0;
-      mac_done   <= 1'b0;
+      weight_valid_q <= 1'b0;
+      weight_done_q  <= 1'b0;
+      wres_valid     <= 1'b0;
+      mac_done       <= 1'b0;
     end else begin
-      wres_valid <= state_q == STATE_WEIGHTS;
-      mac_done   <= done_q;
+      weight_valid_q <= state_q == STATE_WEIGHTS;
+      weight_done_q  <= done_q;
+      wres_valid     <= weight_valid_q;
+      mac_done       <= weight_done_q;
     end
   end
 
   always_ff @(posedge clk) begin
-    wres_carrier <= carrier_q;
-    wres_index   <= index_q;
+    weight_carrier_q <= carrier_q;
+    weight_index_q   <= index_q;
     if (nonzero_q) begin
-      wres_data     <= {weight_component(solution_word[31:16], weight_shift),
-                        weight_component(solution_word[15:0], weight_shift)};
-      wres_exponent <= 6'(weight_exponent - weight_excess);
+      weight_word_q     <= solution_word[31:0];
+      weight_shift_q    <= weight_shift;
+      weight_exponent_q <= 6'(weight_exponent - weight_excess);
     end else begin
-      wres_data     <= '0;
-      wres_exponent <= '0;
+      weight_word_q     <= '0;
+      weight_shift_q    <= '0;
+      weight_exponent_q <= '0;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    wres_carrier  <= weight_carrier_q;
+    wres_index    <= weight_index_q;
+    wres_data     <= {weight_component(weight_word_q[31:16], weight_shift_q),
+                      weight_component(weight_word_q[15:0], weight_shift_q)};
+    wres_exponent <= weight_exponent_q;
   end
 
 endmodule

@@ -11,10 +11,11 @@ module grk_mac_finish (
   input  logic [14:0]        recip_mantissa,
   input  logic [3:0]         recip_shift,
 
-  // Row multiplier request
-  input  logic               scale_valid,
+  // Row multiplier: entry load, then product once the reciprocal is known
+  input  logic               scale_load,
   input  logic [31:0]        scale_data,
   input  logic [1:0]         scale_lane,
+  input  logic               scale_fire,
 
   output logic               scale_out_valid,
   output logic [1:0]         scale_out_lane,
@@ -48,7 +49,6 @@ module grk_mac_finish (
   logic signed [7:0]  difference_scale_q;
 
   logic               product_valid_q;
-  logic               product_finish_q;
   logic               product_back_q;
   logic [4:0]         product_row_q;
   logic [1:0]         product_lane_q;
@@ -57,10 +57,8 @@ module grk_mac_finish (
   logic signed [7:0]  product_scale_q;
 
   logic [1:0]         scaled_valid_q;
-  logic [1:0]         scaled_finish_q;
   logic [1:0]         scaled_back_q;
   logic [1:0][4:0]    scaled_row_q;
-  logic [1:0][1:0]    scaled_lane_q;
 
   logic               sum_valid_q;
   logic [4:0]         sum_row_q;
@@ -143,29 +141,43 @@ module grk_mac_finish (
   end
 
   // ==========================================================================
-  // Product with the reciprocal
+  // Row multiplier entry, normalized ahead of the reciprocal
   // ==========================================================================
 
+  // The entry is shifted up to a full 16-bit width, so that its product with
+  // the reciprocal mantissa needs a normalizing shift of 14 or 15 only.
+  logic [14:0] entry_change;
+  logic [3:0]  entry_leading;
   logic [1:0]  scale_lane_q;
-  logic [31:0] scale_data_q;
-  logic        scale_valid_q;
-  logic        finish_ready;
+  logic [31:0] scale_entry_q;
+  logic [3:0]  scale_leading_q;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      scale_valid_q <= 1'b0;
-    end else begin
-      scale_valid_q <= scale_valid;
+  assign entry_change = (scale_data[14:0] ^ scale_data[15:1]) | (scale_data[30:16] ^ scale_data[31:17]);
+
+  always_comb begin
+    entry_leading = 4'd15;
+    for (int bit_index = 0; bit_index < 15; bit_index++) begin
+      if (entry_change[bit_index]) begin
+        entry_leading = 4'(14 - bit_index);
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    scale_data_q <= scale_data;
-    scale_lane_q <= scale_lane;
+    if (scale_load) begin
+      scale_lane_q    <= scale_lane;
+      scale_entry_q   <= {scale_data[31:16] << entry_leading, scale_data[15:0] << entry_leading};
+      scale_leading_q <= entry_leading;
+    end
   end
+
+  // ==========================================================================
+  // Product with the reciprocal
+  // ==========================================================================
 
   // The difference leaves its normalizer two cycles after the row is taken.
   logic [1:0] pending_q;
+  logic       finish_ready;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -191,31 +203,67 @@ module grk_mac_finish (
 
   logic [14:0] mantissa;
   logic [3:0]  shift;
+  logic        row_valid_q;
+  logic [3:0]  product_leading_q;
+  logic [3:0]  product_shift_q;
 
   assign mantissa = finish_ready ? ready_mantissa_q : recip_mantissa;
   assign shift    = finish_ready ? ready_shift_q : recip_shift;
 
-  assign factor_re    = finish_ready ? difference_m_re : scale_data_q[15:0];
-  assign factor_im    = finish_ready ? difference_m_im : scale_data_q[31:16];
-  assign factor_scale = finish_ready ? 8'(difference_exponent) - 8'sd15 : -8'sd15;
+  assign factor_re    = finish_ready ? difference_m_re : scale_entry_q[15:0];
+  assign factor_im    = finish_ready ? difference_m_im : scale_entry_q[31:16];
+  assign factor_scale = 8'(difference_exponent) - 8'sd15;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       product_valid_q <= 1'b0;
+      row_valid_q     <= 1'b0;
     end else begin
-      product_valid_q <= finish_ready | scale_valid_q;
+      product_valid_q <= finish_ready;
+      row_valid_q     <= scale_fire;
     end
   end
 
   always_ff @(posedge clk) begin
-    product_re_q     <= factor_re * $signed({1'b0, mantissa});
-    product_im_q     <= factor_im * $signed({1'b0, mantissa});
-    product_scale_q  <= factor_scale + 8'(shift) - 8'sd14;
-    product_finish_q <= finish_ready;
-    product_back_q   <= ready_back_q;
-    product_row_q    <= ready_row_q;
-    product_lane_q   <= scale_lane_q;
+    if (finish_ready || scale_fire) begin
+      product_re_q <= factor_re * $signed({1'b0, mantissa});
+      product_im_q <= factor_im * $signed({1'b0, mantissa});
+    end
+    product_scale_q   <= factor_scale + 8'(shift) - 8'sd14;
+    product_shift_q   <= shift;
+    product_leading_q <= scale_leading_q;
+    product_back_q    <= ready_back_q;
+    product_row_q     <= ready_row_q;
+    product_lane_q    <= scale_lane_q;
   end
+
+  // ==========================================================================
+  // Row multiplier output
+  // ==========================================================================
+
+  // The float has exponent n - 14 + s - leading for the normalizing shift s,
+  // and the lanes take 15 minus that exponent as their product shift.
+  function automatic logic [15:0] row_round(input logic signed [31:0] value, input logic wide);
+    logic signed [31:0] rounded;
+    if (wide) begin
+      rounded = (value + 32'sd16384) >>> 15;
+    end else begin
+      rounded = (value + 32'sd8192) >>> 14;
+    end
+    if (rounded > 32'sd32767) begin
+      return 16'h7FFF;
+    end
+    return rounded[15:0];
+  endfunction
+
+  logic row_wide;
+
+  assign row_wide = (product_re_q[30] ^ product_re_q[29]) | (product_im_q[30] ^ product_im_q[29]);
+
+  assign scale_out_valid = row_valid_q;
+  assign scale_out_lane  = product_lane_q;
+  assign scale_out_data  = {row_round(product_im_q, row_wide), row_round(product_re_q, row_wide)};
+  assign scale_out_shift = 6'(row_wide ? 5'd14 : 5'd15) - 6'(product_shift_q) + 6'(product_leading_q);
 
   grk_mac_norm #(
     .WIDTH (32)
@@ -224,7 +272,7 @@ module grk_mac_finish (
     .x_re         (product_re_q),
     .x_im         (product_im_q),
     .scale        (product_scale_q),
-    .exponent_max (product_finish_q ? 8'sd31 : 8'sd15),
+    .exponent_max (8'sd31),
     .m_re         (scaled_re),
     .m_im         (scaled_im),
     .exponent     (scaled_exponent)
@@ -239,20 +287,9 @@ module grk_mac_finish (
   end
 
   always_ff @(posedge clk) begin
-    scaled_finish_q <= {scaled_finish_q[0], product_finish_q};
-    scaled_back_q   <= {scaled_back_q[0], product_back_q};
-    scaled_row_q    <= {scaled_row_q[0], product_row_q};
-    scaled_lane_q   <= {scaled_lane_q[0], product_lane_q};
+    scaled_back_q <= {scaled_back_q[0], product_back_q};
+    scaled_row_q  <= {scaled_row_q[0], product_row_q};
   end
-
-  // ==========================================================================
-  // Row multiplier output
-  // ==========================================================================
-
-  assign scale_out_valid = scaled_valid_q[1] & ~scaled_finish_q[1];
-  assign scale_out_lane  = scaled_lane_q[1];
-  assign scale_out_data  = {scaled_im, scaled_re};
-  assign scale_out_shift = 6'(6'sd15 - scaled_exponent);
 
   // ==========================================================================
   // Back substitution: solution of the forward pass plus the correction
@@ -262,7 +299,7 @@ module grk_mac_finish (
   logic        solution_read;
   logic [37:0] solution_q;
 
-  assign solution_read     = scaled_valid_q[1] & scaled_finish_q[1] & scaled_back_q[1];
+  assign solution_read     = scaled_valid_q[1] & scaled_back_q[1];
   assign solution_row      = scaled_row_q[0];
   assign solution_exponent = solution_q[37:32];
 
@@ -331,7 +368,7 @@ module grk_mac_finish (
 
   logic forward_done;
 
-  assign forward_done = scaled_valid_q[1] & scaled_finish_q[1] & ~scaled_back_q[1];
+  assign forward_done = scaled_valid_q[1] & ~scaled_back_q[1];
 
   always_comb begin
     result_valid = forward_done | added_valid_q[1];

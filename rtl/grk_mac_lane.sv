@@ -94,13 +94,21 @@ module grk_mac_lane (
   // ==========================================================================
 
   // Loads queue up to two row multipliers, so that the multipliers of the
-  // next group but one can be scaled while the current group runs.
+  // next group but one can be scaled while the current group runs. A
+  // multiplier that arrives with the first element of its row goes straight
+  // into the row register.
   logic        pop;
+  logic        bypass;
   logic [1:0]  queued_q;
   logic [31:0] second_q;
   logic [5:0]  second_shift_q;
+  logic [31:0] head;
+  logic [5:0]  head_shift;
 
-  assign pop = bus_valid & bus_first;
+  assign pop        = bus_valid & bus_first;
+  assign bypass     = load_valid && queued_q == 2'd0;
+  assign head       = bypass ? load_data : next_q;
+  assign head_shift = bypass ? load_shift : next_shift_q;
 
   always_ff @(posedge clk) begin
     if (clear) begin
@@ -114,8 +122,8 @@ module grk_mac_lane (
 
   always_ff @(posedge clk) begin
     if (pop) begin
-      row_q       <= next_q;
-      row_shift_q <= next_shift_q;
+      row_q       <= head;
+      row_shift_q <= head_shift;
     end
     if (load_valid && (queued_q == 2'd0 || (pop && queued_q == 2'd1))) begin
       next_q       <= load_data;
@@ -172,8 +180,8 @@ module grk_mac_lane (
     operand_q  <= bus_data;
     if (mode_accumulate) begin
       shift_q <= bus_term_shift;
-    end else if (bus_valid && bus_first) begin
-      shift_q <= next_shift_q;
+    end else if (pop) begin
+      shift_q <= head_shift;
     end else begin
       shift_q <= row_shift_q;
     end

@@ -23,7 +23,7 @@ module grk_pivot_recip #(
   output logic                 clamp_event
 );
 
-  localparam int STAGES = 6;
+  localparam int STAGES = 4;
 
   // ==========================================================================
   // Seed table
@@ -48,7 +48,6 @@ module grk_pivot_recip #(
   logic [STAGES-1:0]                valid_q;
   logic [STAGES-1:0][TAG_WIDTH-1:0] tag_q;
 
-  logic [14:0]        pivot_q;
   logic               clamp_q;
   logic [14:0]        normal_q;
   logic [3:0]         shift_q;
@@ -63,6 +62,7 @@ module grk_pivot_recip #(
   logic signed [26:0] step_q;
 
   logic               below_floor;
+  logic [14:0]        pivot;
   logic [3:0]         leading;
   logic [14:0]        seed_value;
   logic [29:0]        error_product;
@@ -90,19 +90,33 @@ module grk_pivot_recip #(
   assign out_tag   = tag_q[STAGES-1];
 
   // ==========================================================================
-  // Stage 1: clamp to the floor
+  // Stage 1: clamp to the floor, leading zeros and normalizing shift
   // ==========================================================================
 
   assign below_floor = in_pivot < $signed({1'b0, floor_limit});
 
-  always_ff @(posedge clk) begin
+  always_comb begin
     if (!in_present) begin
-      pivot_q <= 15'h7FFF;
+      pivot = 15'h7FFF;
     end else if (below_floor) begin
-      pivot_q <= floor_limit;
+      pivot = floor_limit;
     end else begin
-      pivot_q <= in_pivot[14:0];
+      pivot = in_pivot[14:0];
     end
+  end
+
+  always_comb begin
+    leading = 4'd14;
+    for (int bit_index = 0; bit_index < 15; bit_index++) begin
+      if (pivot[bit_index]) begin
+        leading = 4'(14 - bit_index);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    normal_q <= pivot << leading;
+    shift_q  <= leading;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -116,25 +130,7 @@ module grk_pivot_recip #(
   assign clamp_event = clamp_q;
 
   // ==========================================================================
-  // Stage 2: leading zeros and normalizing shift
-  // ==========================================================================
-
-  always_comb begin
-    leading = 4'd14;
-    for (int bit_index = 0; bit_index < 15; bit_index++) begin
-      if (pivot_q[bit_index]) begin
-        leading = 4'(14 - bit_index);
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    normal_q <= pivot_q << leading;
-    shift_q  <= leading;
-  end
-
-  // ==========================================================================
-  // Stage 3: seed
+  // Stage 2: seed
   // ==========================================================================
 
   assign seed_value = {1'b1, SEED[normal_q[13:7]], 5'b0};
@@ -146,7 +142,7 @@ module grk_pivot_recip #(
   end
 
   // ==========================================================================
-  // Stage 4: error of the seed
+  // Stage 3: error of the seed
   // ==========================================================================
 
   assign error_product = normal2_q * seed_q;
@@ -159,7 +155,7 @@ module grk_pivot_recip #(
   end
 
   // ==========================================================================
-  // Stage 5: Newton product
+  // Stage 4: Newton product
   // ==========================================================================
 
   assign step_product = $signed({1'b0, seed2_q}) * error_q;
@@ -171,20 +167,23 @@ module grk_pivot_recip #(
   end
 
   // ==========================================================================
-  // Stage 6: Newton step and output register
+  // Newton step and limit
   // ==========================================================================
 
+  // The result is registered by the user, which keeps one reciprocal per
+  // carrier.
   assign newton = $signed({2'b0, seed3_q}) - 17'((step_q + 27'sd131072) >>> 18);
 
-  always_ff @(posedge clk) begin
+  always_comb begin
     if (newton > 17'sd32767) begin
-      out_mantissa <= 15'h7FFF;
+      out_mantissa = 15'h7FFF;
     end else if (newton < 17'sd16384) begin
-      out_mantissa <= 15'h4000;
+      out_mantissa = 15'h4000;
     end else begin
-      out_mantissa <= newton[14:0];
+      out_mantissa = newton[14:0];
     end
-    out_shift <= shift4_q;
   end
+
+  assign out_shift = shift4_q;
 
 endmodule
