@@ -298,7 +298,8 @@ Cycle  Register stage
 =====  ==========================================================================
 
 Each further lane of a group adds one cycle, so the loop is 10 cycles at
-three lanes and 11 at four. The unit testbench times every column. The
+three lanes and 11 at four. A unit bench of the array, which is not kept in
+the repository, timed every column. The
 reciprocal register is loaded 5 cycles after D\ :sub:`j` in every column,
 and the first lane product follows the issue of a group by 3 cycles. In the
 test cases the lanes never wait for a reciprocal. Alternating the carriers
@@ -306,7 +307,7 @@ hides the loop in every column, and in the last columns the read of the
 pivot column from the banks sets the pace, so that the first lane product
 follows D\ :sub:`j` by 14 cycles at the least.
 
-The cycle counts of the phases were measured with the unit testbench, from
+The cycle counts of the phases were measured with that unit bench, from
 ``upd_start`` to ``mac_done``, with a new vector ready 84 cycles after each
 release and one noise entry per cycle. They are given in the table below.
 
@@ -318,3 +319,69 @@ Factorization                      4,581        3,489        2,979
 Substitution and weights           2,133        2,117        2,067
 Total                              15,014       11,730       10,082
 =================================  ===========  ===========  ===========
+
+10 Structure and area
+=====================
+
+10.1 Lanes
+----------
+
+Each lane holds four 16 x 16 multipliers, the complex sum, the rounding
+shift, the read-modify-write adder and the substitution accumulator, in the
+register stages of section 9. The mode of an element (accumulation,
+factorization update or substitution term) is set in the broadcast register
+and travels with the element through the lane, so that no decode of the
+sequencer state reaches a multiplier. In the substitutions the row multiplier
+register is loaded with the bank entry of the element, so that both
+multiplier operands come straight from registers. The complex sum adds or
+subtracts each product by inverting it with a carry in, and the conjugate of
+the sum needs no negation of its own.
+
+10.2 Finish unit
+----------------
+
+The finish unit forms the row multipliers of the factorization and the row
+results of both substitutions. It holds one two-stage normalizer. A
+substitution row uses it three times, for the response minus the row total
+(1 cycle after the flush), for the product with the reciprocal (4 cycles
+after) and in back substitution for the sum with the forward solution
+(8 cycles after). Each operand is held for both stages. A flush waits for the
+result of the row before, so flushes are at least 16 cycles apart and the
+three uses never overlap.
+
+The widths follow from the numerics. The normalizer chooses its shift so
+that each component fits in 16 bits, so the rounded value needs only
+17 bits, and it rounds by shifting twice the value and adding one. The
+alignment of the response and the alignment of the smaller operand of the
+back-substitution sum add their rounding increment in the subtraction or
+addition that follows. The pivot unit registers only the 9-bit table entry
+of the seed, and for every pivot the error term fits in 12 bits and its
+product with the seed in 22 bits.
+
+10.3 Area and timing
+--------------------
+
+The table below gives the cells of the MAC array at two lanes, synthesized
+alone for the 7.14 ns clock. The covariance banks are counted as macros and
+not as cells. The figures are estimates of synthesis.
+
+==============================================  =========  =========
+Part                                            Cells      Registers
+==============================================  =========  =========
+Array control, pipeline and vector register     11,880     2,212
+Lane 0                                          10,169     638
+Lane 1                                          9,799      638
+Finish unit                                     9,768      502
+Pivot unit                                      1,649      124
+Bank wrappers and collars                       2,242      440
+Clock gates                                     2          0
+Total                                           45,509     4,554
+==============================================  =========  =========
+
+Synthesis spends spare time on area, so its estimate at the clock always
+shows little slack (0.12 ns at 7.14 ns). Synthesized for a 6.84 ns clock,
+0.3 ns short of the period, the array meets it with 0.07 ns to spare at the
+same area, which gives the margin of the array at 7.14 ns.
+
+The pivot loop is 9 cycles at two lanes as listed in section 9, and an
+update takes 15,014 cycles at two lanes, 11,730 at three and 10,082 at four.

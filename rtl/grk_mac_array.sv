@@ -148,7 +148,6 @@ module grk_mac_array
 
   logic [1:0]              recip_ready_q;
   logic [1:0][18:0]        recip_next_q;
-  logic [18:0]             recip_q;
   logic [1:0][3:0]         quiet_q;
 
   logic [27:0][37:0]       solution_q;
@@ -171,7 +170,7 @@ module grk_mac_array
   logic                    recip_write_q;
   logic [1:0]              recip_bank_q;
   logic [7:0]              recip_address_q;
-  logic [31:0]             recip_data_q;
+  logic [18:0]             recip_data_q;
 
   logic signed [6:0]       top_exponent_q;
   logic                    nonzero_q;
@@ -806,7 +805,7 @@ module grk_mac_array
         b_req[bank]   = 1'b1;
         b_write[bank] = 1'b1;
         b_addr[bank]  = recip_address_q;
-        b_wdata[bank] = recip_data_q;
+        b_wdata[bank] = 32'(recip_data_q);
       end
       if (hold_go && hold_bank_q == 2'(bank)) begin
         b_req[bank]   = 1'b1;
@@ -996,10 +995,7 @@ module grk_mac_array
       recip_next_q[pivot_out_tag[5]] <= {pivot_out_shift, pivot_out_mantissa};
       recip_bank_q                   <= 2'(pivot_out_tag[4:0] + 5'd2);
       recip_address_q                <= recip_address(pivot_out_tag[5], pivot_out_tag[4:0]);
-      recip_data_q                   <= {13'd0, pivot_out_shift, pivot_out_mantissa};
-    end
-    if (recip_take) begin
-      recip_q <= recip_ready_q[carrier_q] ? recip_next_q[carrier_q] : {pivot_out_shift, pivot_out_mantissa};
+      recip_data_q                   <= {pivot_out_shift, pivot_out_mantissa};
     end
   end
 
@@ -1153,6 +1149,8 @@ module grk_mac_array
   logic [LANES-1:0]        bus_first_q;
   logic [LANES-1:0]        bus_flush_q;
   logic [LANES-1:0]        bus_capture_q;
+  logic                    bus_accumulate_q;
+  logic                    bus_subtract_q;
   logic [31:0]             bus_data_q;
   logic signed [5:0]       bus_exponent_q;
   logic [5:0]              bus_term_shift_q;
@@ -1193,6 +1191,8 @@ module grk_mac_array
     bus_first_q       <= source.first;
     bus_flush_q       <= source.flush;
     bus_capture_q     <= source.capture;
+    bus_accumulate_q  <= source.kind == KIND_SOLUTION;
+    bus_subtract_q    <= source.kind == KIND_COLUMN;
     bus_data_q        <= source_data;
     bus_exponent_q    <= source_top;
     bus_term_shift_q  <= 6'(source_top - source_exponent);
@@ -1203,8 +1203,6 @@ module grk_mac_array
   // Lanes
   // ==========================================================================
 
-  logic                        mode_accumulate;
-  logic                        mode_subtract;
   logic signed [5:0]           start_exponent;
   logic                        noise_load;
   element_t                    lane_data;
@@ -1216,8 +1214,6 @@ module grk_mac_array
   // A pass begins in the last cycle of the previous one, so the cleared
   // accumulators take the start exponent of the pass that follows.
   assign start_exponent  = (pass_begin ? (state_q == STATE_PASS_END) : back_q) ? -6'sd32 : 6'sd0;
-  assign mode_accumulate = state_q inside {STATE_COMMON, STATE_SERIAL, STATE_PASS_END};
-  assign mode_subtract   = state_q inside {STATE_STEP_WAIT, STATE_FETCH, STATE_GROUP, STATE_SOLVE_WAIT};
   assign lane_data       = (element_q[3].kind inside {KIND_SOLUTION, KIND_COLUMN}) ? element_q[3] : element_q[6];
 
   // The noise multiplier is loaded once the last vector group has taken its
@@ -1230,10 +1226,7 @@ module grk_mac_array
 
     grk_mac_lane u_lane (
       .clk               (lane_clk[lane]),
-      .mode_accumulate   (mode_accumulate),
-      .subtract          (mode_subtract),
-      .conjugate_input   (mode_accumulate && !back_q),
-      .conjugate_product (mode_accumulate && back_q),
+      .back              (back_q),
       .start_exponent    (start_exponent),
       .clear             (start_q || pass_begin || step_begin),
       .load_valid        (lane_load[lane]),
@@ -1244,6 +1237,8 @@ module grk_mac_array
       .bus_first         (bus_first_q[lane]),
       .bus_flush         (bus_flush_q[lane]),
       .bus_capture       (bus_capture_q[lane]),
+      .bus_accumulate    (bus_accumulate_q),
+      .bus_subtract      (bus_subtract_q),
       .bus_data          (bus_data_q),
       .bus_exponent      (bus_exponent_q),
       .bus_term_shift    (bus_term_shift_q),
@@ -1264,17 +1259,22 @@ module grk_mac_array
   // ==========================================================================
 
   element_t           flush_row;
-  logic [1:0]         flush_lane;
+  logic [1:0]         flush_lane_q;
   logic [31:0]        recip_word;
 
-  assign flush_row  = element_q[7];
-  assign recip_word = b_rdata[2'(flush_row.finish_row + 5'd2)];
+  logic [1:0]         response_bank_q;
 
-  always_comb begin
-    flush_lane = '0;
+  assign flush_row  = element_q[7];
+  assign recip_word = b_rdata[response_bank_q + 2'd2];
+
+  // The lane and the bank of the flushing row are decoded a stage ahead, so
+  // that the selects of its total and response come straight from registers.
+  always_ff @(posedge clk) begin
+    response_bank_q <= element_q[6].finish_row[1:0];
+    flush_lane_q    <= '0;
     for (int lane = 0; lane < LANES; lane++) begin
-      if (flush_row.flush[lane]) begin
-        flush_lane = 2'(lane);
+      if (element_q[6].flush[lane]) begin
+        flush_lane_q <= 2'(lane);
       end
     end
   end
@@ -1282,8 +1282,8 @@ module grk_mac_array
   grk_mac_finish u_finish (
     .clk             (solve_clk),
     .rst_n           (rst_n),
-    .recip_mantissa  (recip_q[14:0]),
-    .recip_shift     (recip_q[18:15]),
+    .recip_load      (recip_take),
+    .recip_value     (recip_ready_q[carrier_q] ? recip_next_q[carrier_q] : {pivot_out_shift, pivot_out_mantissa}),
     .scale_load      (load_issue),
     .scale_data      (solution_word[31:0]),
     .scale_lane      (load_lane_q),
@@ -1295,10 +1295,10 @@ module grk_mac_array
     .finish_valid    (flush_row.valid && flush_row.kind == KIND_FLUSH),
     .finish_back     (back_q),
     .finish_row      (flush_row.finish_row),
-    .total_re        (lane_total_re[flush_lane]),
-    .total_im        (lane_total_im[flush_lane]),
-    .total_exponent  (lane_total_exponent[flush_lane]),
-    .response        (b_rdata[flush_row.finish_row[1:0]]),
+    .total_re        (lane_total_re[flush_lane_q]),
+    .total_im        (lane_total_im[flush_lane_q]),
+    .total_exponent  (lane_total_exponent[flush_lane_q]),
+    .response        (b_rdata[response_bank_q]),
     .row_mantissa    (recip_word[14:0]),
     .row_shift       (recip_word[18:15]),
     .solution_row    (solution_row),
@@ -1369,9 +1369,19 @@ module grk_mac_array
     return wide[15:0];
   endfunction
 
+  // The exponent and offset of the carrier are registered ahead of the
+  // weight reads. They settle one cycle after the last row result, a cycle
+  // before the weights state begins.
+  logic signed [7:0] weight_offset_q;
+  logic [5:0]        weight_final_q;
   logic signed [7:0] weight_shift;
 
-  assign weight_shift = 8'(top_exponent_q) - 8'($signed(solution_word[37:32])) - weight_excess;
+  always_ff @(posedge clk) begin
+    weight_offset_q <= 8'(top_exponent_q) - weight_excess;
+    weight_final_q  <= 6'(weight_exponent - weight_excess);
+  end
+
+  assign weight_shift = weight_offset_q - 8'($signed(solution_word[37:32]));
 
   // The word and its shift are registered before the rounding shift, which
   // keeps the solution register read apart from the output register.
@@ -1403,7 +1413,7 @@ module grk_mac_array
     if (nonzero_q) begin
       weight_word_q     <= solution_word[31:0];
       weight_shift_q    <= weight_shift;
-      weight_exponent_q <= 6'(weight_exponent - weight_excess);
+      weight_exponent_q <= weight_final_q;
     end else begin
       weight_word_q     <= '0;
       weight_shift_q    <= '0;

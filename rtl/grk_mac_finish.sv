@@ -7,9 +7,9 @@ module grk_mac_finish (
   input  logic               clk,
   input  logic               rst_n,
 
-  // Reciprocal of the current pivot or row
-  input  logic [14:0]        recip_mantissa,
-  input  logic [3:0]         recip_shift,
+  // Reciprocal of the current pivot
+  input  logic               recip_load,
+  input  logic [18:0]        recip_value,
 
   // Row multiplier: entry load, then product once the reciprocal is known
   input  logic               scale_load,
@@ -69,11 +69,18 @@ module grk_mac_finish (
   logic [1:0]         added_valid_q;
   logic [1:0][4:0]    added_row_q;
 
-  logic signed [38:0] base_re;
-  logic signed [38:0] base_im;
-  logic signed [15:0] difference_m_re;
-  logic signed [15:0] difference_m_im;
+  logic signed [32:0] base_re;
+  logic signed [32:0] base_im;
   logic signed [5:0]  difference_exponent;
+  logic signed [38:0] norm_re;
+  logic signed [38:0] norm_im;
+  logic signed [7:0]  norm_scale;
+  logic signed [15:0] norm_m_re;
+  logic signed [15:0] norm_m_im;
+  logic signed [5:0]  norm_exponent;
+  logic signed [5:0]  norm_exponent_next;
+  logic signed [15:0] norm_m_re_next;
+  logic signed [15:0] norm_m_im_next;
   logic signed [15:0] factor_re;
   logic signed [15:0] factor_im;
   logic signed [7:0]  factor_scale;
@@ -90,37 +97,35 @@ module grk_mac_finish (
   // Response minus the row total
   // ==========================================================================
 
-  function automatic logic signed [38:0] align_response(input logic signed [15:0] value,
+  // The response is aligned at twice the scale, and the rounding increment
+  // joins the subtraction of the row total.
+  function automatic logic signed [32:0] align_response(input logic signed [15:0] value,
                                                         input logic signed [5:0]  amount);
-    logic signed [38:0] wide;
-    wide = 39'(value) <<< 15;
+    logic signed [32:0] wide;
+    wide = 33'(value) <<< 16;
     if (amount > 6'sd0) begin
-      wide = (wide + (39'sd1 <<< (amount - 6'sd1))) >>> amount;
+      wide = wide >>> amount;
     end
     return wide;
+  endfunction
+
+  function automatic logic signed [38:0] subtract_total(input logic signed [32:0] base,
+                                                        input logic signed [37:0] total);
+    logic signed [39:0] wide;
+    wide = 40'(base) + 40'sd1 - (40'(total) <<< 1);
+    return wide[39:1];
   endfunction
 
   assign base_re = finish_back ? '0 : align_response(response[15:0], total_exponent);
   assign base_im = finish_back ? '0 : align_response(response[31:16], total_exponent);
 
   always_ff @(posedge clk) begin
-    difference_re_q    <= base_re - 39'(total_re);
-    difference_im_q    <= base_im - 39'(total_im);
-    difference_scale_q <= 8'(total_exponent) - 8'sd30;
+    if (finish_valid) begin
+      difference_re_q    <= subtract_total(base_re, total_re);
+      difference_im_q    <= subtract_total(base_im, total_im);
+      difference_scale_q <= 8'(total_exponent) - 8'sd30;
+    end
   end
-
-  grk_mac_norm #(
-    .WIDTH (39)
-  ) u_difference (
-    .clk          (clk),
-    .x_re         (difference_re_q),
-    .x_im         (difference_im_q),
-    .scale        (difference_scale_q),
-    .exponent_max (8'sd31),
-    .m_re         (difference_m_re),
-    .m_im         (difference_m_im),
-    .exponent     (difference_exponent)
-  );
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -163,11 +168,29 @@ module grk_mac_finish (
     end
   end
 
+  // A substitution row loads the same operand registers with its normalized
+  // difference and its reciprocal, so that no select sits between them and
+  // the multipliers. Rows and row multipliers never overlap.
+  logic [1:0]  pending_q;
+  logic [14:0] recip_mantissa_q;
+  logic [3:0]  recip_shift_q;
+
   always_ff @(posedge clk) begin
+    if (pending_q[0]) begin
+      scale_entry_q <= {norm_m_im_next, norm_m_re_next};
+    end else if (scale_load) begin
+      scale_entry_q <= {scale_data[31:16] << entry_leading, scale_data[15:0] << entry_leading};
+    end
     if (scale_load) begin
       scale_lane_q    <= scale_lane;
-      scale_entry_q   <= {scale_data[31:16] << entry_leading, scale_data[15:0] << entry_leading};
       scale_leading_q <= entry_leading;
+    end
+    if (pending_q[0]) begin
+      recip_mantissa_q <= row_mantissa_q[1];
+      recip_shift_q    <= row_shift_q[1];
+    end else if (recip_load) begin
+      recip_mantissa_q <= recip_value[14:0];
+      recip_shift_q    <= recip_value[18:15];
     end
   end
 
@@ -176,7 +199,6 @@ module grk_mac_finish (
   // ==========================================================================
 
   // The difference leaves its normalizer two cycles after the row is taken.
-  logic [1:0] pending_q;
   logic       finish_ready;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -191,14 +213,10 @@ module grk_mac_finish (
 
   logic        ready_back_q;
   logic [4:0]  ready_row_q;
-  logic [14:0] ready_mantissa_q;
-  logic [3:0]  ready_shift_q;
 
   always_ff @(posedge clk) begin
-    ready_back_q     <= back_q[1];
-    ready_row_q      <= row_q[1];
-    ready_mantissa_q <= row_mantissa_q[1];
-    ready_shift_q    <= row_shift_q[1];
+    ready_back_q <= back_q[1];
+    ready_row_q  <= row_q[1];
   end
 
   logic [14:0] mantissa;
@@ -207,11 +225,10 @@ module grk_mac_finish (
   logic [3:0]  product_leading_q;
   logic [3:0]  product_shift_q;
 
-  assign mantissa = finish_ready ? ready_mantissa_q : recip_mantissa;
-  assign shift    = finish_ready ? ready_shift_q : recip_shift;
-
-  assign factor_re    = finish_ready ? difference_m_re : scale_entry_q[15:0];
-  assign factor_im    = finish_ready ? difference_m_im : scale_entry_q[31:16];
+  assign mantissa     = recip_mantissa_q;
+  assign shift        = recip_shift_q;
+  assign factor_re    = scale_entry_q[15:0];
+  assign factor_im    = scale_entry_q[31:16];
   assign factor_scale = 8'(difference_exponent) - 8'sd15;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -265,19 +282,6 @@ module grk_mac_finish (
   assign scale_out_data  = {row_round(product_im_q, row_wide), row_round(product_re_q, row_wide)};
   assign scale_out_shift = 6'(row_wide ? 5'd14 : 5'd15) - 6'(product_shift_q) + 6'(product_leading_q);
 
-  grk_mac_norm #(
-    .WIDTH (32)
-  ) u_scaled (
-    .clk          (clk),
-    .x_re         (product_re_q),
-    .x_im         (product_im_q),
-    .scale        (product_scale_q),
-    .exponent_max (8'sd31),
-    .m_re         (scaled_re),
-    .m_im         (scaled_im),
-    .exponent     (scaled_exponent)
-  );
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       scaled_valid_q <= '0;
@@ -306,18 +310,43 @@ module grk_mac_finish (
   always_ff @(posedge clk) begin
     solution_q <= solution_data;
   end
-  assign top_exponent      = (solution_exponent > scaled_exponent) ? solution_exponent : scaled_exponent;
+  // Only the operand with the smaller exponent is aligned. The exponents are
+  // compared a cycle ahead, as the scaled value leaves the normalizer. The
+  // aligned value is shifted at twice the scale, so the rounding increment
+  // joins the sum.
+  logic               solution_top_q;
+  logic [5:0]         distance_q;
+  logic signed [6:0]  exponent_difference;
+  logic signed [15:0] larger_re;
+  logic signed [15:0] larger_im;
+  logic signed [15:0] smaller_re;
+  logic signed [15:0] smaller_im;
 
-  function automatic logic signed [32:0] align_float(input logic signed [15:0] value,
-                                                     input logic [6:0]         amount);
-    logic signed [33:0] wide;
-    logic [6:0]         limited;
-    limited = (amount > 7'd33) ? 7'd33 : amount;
-    wide = 34'(value) <<< 16;
-    if (limited != 7'd0) begin
-      wide = (wide + (34'sd1 <<< (limited - 7'd1))) >>> limited;
+  assign exponent_difference = 7'($signed(solution_data[37:32])) - 7'(norm_exponent_next);
+
+  always_ff @(posedge clk) begin
+    solution_top_q <= exponent_difference >= 7'sd0;
+    if (exponent_difference > 7'sd33 || exponent_difference < -7'sd33) begin
+      distance_q <= 6'd33;
+    end else if (exponent_difference >= 7'sd0) begin
+      distance_q <= 6'(exponent_difference);
+    end else begin
+      distance_q <= 6'(-exponent_difference);
     end
-    return wide[32:0];
+  end
+
+  assign top_exponent = solution_top_q ? solution_exponent : scaled_exponent;
+  assign larger_re    = solution_top_q ? solution_q[15:0] : scaled_re;
+  assign larger_im    = solution_top_q ? solution_q[31:16] : scaled_im;
+  assign smaller_re   = solution_top_q ? scaled_re : solution_q[15:0];
+  assign smaller_im   = solution_top_q ? scaled_im : solution_q[31:16];
+
+  function automatic logic signed [33:0] add_aligned(input logic signed [15:0] larger,
+                                                     input logic signed [15:0] smaller,
+                                                     input logic [5:0]         amount);
+    logic signed [34:0] total;
+    total = (35'(larger) <<< 17) + ((35'(smaller) <<< 17) >>> amount) + 35'sd1;
+    return total[34:1];
   endfunction
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -329,26 +358,13 @@ module grk_mac_finish (
   end
 
   always_ff @(posedge clk) begin
-    sum_re_q    <= 34'(align_float(solution_q[15:0], 7'(top_exponent - solution_exponent)))
-                 + 34'(align_float(scaled_re, 7'(top_exponent - scaled_exponent)));
-    sum_im_q    <= 34'(align_float(solution_q[31:16], 7'(top_exponent - solution_exponent)))
-                 + 34'(align_float(scaled_im, 7'(top_exponent - scaled_exponent)));
-    sum_scale_q <= 8'(top_exponent) - 8'sd31;
-    sum_row_q   <= scaled_row_q[1];
+    if (solution_read) begin
+      sum_re_q    <= add_aligned(larger_re, smaller_re, distance_q);
+      sum_im_q    <= add_aligned(larger_im, smaller_im, distance_q);
+      sum_scale_q <= 8'(top_exponent) - 8'sd31;
+    end
+    sum_row_q <= scaled_row_q[1];
   end
-
-  grk_mac_norm #(
-    .WIDTH (34)
-  ) u_added (
-    .clk          (clk),
-    .x_re         (sum_re_q),
-    .x_im         (sum_im_q),
-    .scale        (sum_scale_q),
-    .exponent_max (8'sd31),
-    .m_re         (added_re),
-    .m_im         (added_im),
-    .exponent     (added_exponent)
-  );
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -361,6 +377,54 @@ module grk_mac_finish (
   always_ff @(posedge clk) begin
     added_row_q <= {added_row_q[0], sum_row_q};
   end
+
+  // ==========================================================================
+  // Shared normalizer
+  // ==========================================================================
+
+  // The difference, the scaled product and the back-substitution sum of a
+  // row enter the normalizer 1, 4 and 8 cycles after its flush, and each is
+  // held for both of its stages. A row's flush waits for the result of the
+  // row before, so rows are at least 15 cycles apart and the three uses
+  // never meet.
+  always_comb begin
+    if (valid_q || pending_q[0]) begin
+      norm_re    = difference_re_q;
+      norm_im    = difference_im_q;
+      norm_scale = difference_scale_q;
+    end else if (product_valid_q || scaled_valid_q[0]) begin
+      norm_re    = 39'(product_re_q);
+      norm_im    = 39'(product_im_q);
+      norm_scale = product_scale_q;
+    end else begin
+      norm_re    = 39'(sum_re_q);
+      norm_im    = 39'(sum_im_q);
+      norm_scale = sum_scale_q;
+    end
+  end
+
+  grk_mac_norm #(
+    .WIDTH (39)
+  ) u_norm (
+    .clk           (clk),
+    .x_re          (norm_re),
+    .x_im          (norm_im),
+    .scale         (norm_scale),
+    .m_re          (norm_m_re),
+    .m_im          (norm_m_im),
+    .exponent      (norm_exponent),
+    .m_re_next     (norm_m_re_next),
+    .m_im_next     (norm_m_im_next),
+    .exponent_next (norm_exponent_next)
+  );
+
+  assign difference_exponent = norm_exponent;
+  assign scaled_re           = norm_m_re;
+  assign scaled_im           = norm_m_im;
+  assign scaled_exponent     = norm_exponent;
+  assign added_re            = norm_m_re;
+  assign added_im            = norm_m_im;
+  assign added_exponent      = norm_exponent;
 
   // ==========================================================================
   // Row result

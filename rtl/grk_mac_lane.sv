@@ -7,10 +7,7 @@ module grk_mac_lane (
   input  logic               clk,
 
   // Phase settings
-  input  logic               mode_accumulate,
-  input  logic               subtract,
-  input  logic               conjugate_input,
-  input  logic               conjugate_product,
+  input  logic               back,
   input  logic signed [5:0]  start_exponent,
   input  logic               clear,
 
@@ -25,6 +22,8 @@ module grk_mac_lane (
   input  logic               bus_first,
   input  logic               bus_flush,
   input  logic               bus_capture,
+  input  logic               bus_accumulate,
+  input  logic               bus_subtract,
   input  logic [31:0]        bus_data,
   input  logic signed [5:0]  bus_exponent,
   input  logic [5:0]         bus_term_shift,
@@ -43,12 +42,21 @@ module grk_mac_lane (
   output logic signed [5:0]  total_exponent
 );
 
-  logic [31:0]        row_q;
+  logic [31:0]        multiplier_q;
   logic [5:0]         row_shift_q;
   logic [31:0]        next_q;
   logic [5:0]         next_shift_q;
   logic [31:0]        read_q;
+  logic [31:0]        read_value;
 
+  logic               accumulate_q;
+  logic               accumulate2_q;
+  logic               accumulate3_q;
+  logic               accumulate4_q;
+  logic               subtract_q;
+  logic               subtract2_q;
+  logic               subtract3_q;
+  logic               subtract4_q;
   logic               operate_q;
   logic               operate2_q;
   logic               operate3_q;
@@ -120,9 +128,15 @@ module grk_mac_lane (
     end
   end
 
+  // In the substitutions the multiplier register takes the bank entry
+  // instead, so that no select sits between it and the multipliers.
   always_ff @(posedge clk) begin
+    if (bus_valid && bus_accumulate) begin
+      multiplier_q <= read_value;
+    end else if (pop) begin
+      multiplier_q <= head;
+    end
     if (pop) begin
-      row_q       <= head;
       row_shift_q <= head_shift;
     end
     if (load_valid && (queued_q == 2'd0 || (pop && queued_q == 2'd1))) begin
@@ -157,28 +171,36 @@ module grk_mac_lane (
     return wide[15:0];
   endfunction
 
-  always_ff @(posedge clk) begin
+  always_comb begin
     if (read_clear) begin
-      read_q <= '0;
+      read_value = '0;
     end else if (read_normalize) begin
-      read_q <= {shift_saturate(read_data[31:16], normalize_shift),
-                 shift_saturate(read_data[15:0], normalize_shift)};
+      read_value = {shift_saturate(read_data[31:16], normalize_shift),
+                    shift_saturate(read_data[15:0], normalize_shift)};
     end else begin
-      read_q <= read_data;
+      read_value = read_data;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    read_q <= read_value;
   end
 
   // ==========================================================================
   // Lane input register
   // ==========================================================================
 
+  // The mode travels with each element, so that no phase decode reaches the
+  // multipliers.
   always_ff @(posedge clk) begin
-    operate_q  <= bus_valid & bus_operate;
-    flush_q    <= bus_valid & bus_flush;
-    align_q    <= bus_align_shift;
-    exponent_q <= bus_exponent;
-    operand_q  <= bus_data;
-    if (mode_accumulate) begin
+    operate_q    <= bus_valid & bus_operate;
+    flush_q      <= bus_valid & bus_flush;
+    accumulate_q <= bus_accumulate;
+    subtract_q   <= bus_subtract;
+    align_q      <= bus_align_shift;
+    exponent_q   <= bus_exponent;
+    operand_q    <= bus_data;
+    if (bus_accumulate) begin
       shift_q <= bus_term_shift;
     end else if (pop) begin
       shift_q <= head_shift;
@@ -191,40 +213,58 @@ module grk_mac_lane (
   // Products
   // ==========================================================================
 
-  assign multiplier_re = mode_accumulate ? read_q[15:0]  : row_q[15:0];
-  assign multiplier_im = mode_accumulate ? read_q[31:16] : row_q[31:16];
+  assign multiplier_re = multiplier_q[15:0];
+  assign multiplier_im = multiplier_q[31:16];
   assign operand_re    = operand_q[15:0];
   assign operand_im    = operand_q[31:16];
 
   always_ff @(posedge clk) begin
-    product_rr_q <= multiplier_re * operand_re;
-    product_ii_q <= multiplier_im * operand_im;
-    product_ir_q <= multiplier_im * operand_re;
-    product_ri_q <= multiplier_re * operand_im;
-    operate2_q   <= operate_q;
-    flush2_q     <= flush_q;
-    shift2_q     <= shift_q;
-    align2_q     <= align_q;
-    exponent2_q  <= exponent_q;
+    product_rr_q  <= multiplier_re * operand_re;
+    product_ii_q  <= multiplier_im * operand_im;
+    product_ir_q  <= multiplier_im * operand_re;
+    product_ri_q  <= multiplier_re * operand_im;
+    operate2_q    <= operate_q;
+    flush2_q      <= flush_q;
+    accumulate2_q <= accumulate_q;
+    subtract2_q   <= subtract_q;
+    shift2_q      <= shift_q;
+    align2_q      <= align_q;
+    exponent2_q   <= exponent_q;
   end
 
   // ==========================================================================
   // Complex sum, times the operand or its conjugate
   // ==========================================================================
 
-  assign sum_re = conjugate_input ? 33'(product_rr_q) - 33'(product_ii_q)
-                                  : 33'(product_rr_q) + 33'(product_ii_q);
-  assign sum_im = conjugate_input ? 33'(product_ir_q) + 33'(product_ri_q)
-                                  : 33'(product_ir_q) - 33'(product_ri_q);
+  // Each product is added or subtracted by inverting it with a carry in, so
+  // that the conjugate of the sum needs no negation of its own.
+  logic negate_ii;
+  logic negate_ir;
+  logic negate_ri;
+
+  assign negate_ii = accumulate2_q & ~back;
+  assign negate_ir = accumulate2_q & back;
+  assign negate_ri = ~accumulate2_q;
+
+  function automatic logic signed [32:0] signed_term(input logic signed [31:0] product,
+                                                     input logic               negate);
+    return 33'(product) ^ {33{negate}};
+  endfunction
+
+  assign sum_re = signed_term(product_rr_q, 1'b0) + signed_term(product_ii_q, negate_ii) + 33'(negate_ii);
+  assign sum_im = signed_term(product_ir_q, negate_ir) + signed_term(product_ri_q, negate_ri)
+                + 33'(negate_ir) + 33'(negate_ri);
 
   always_ff @(posedge clk) begin
-    sum_re_q    <= sum_re;
-    sum_im_q    <= conjugate_product ? -sum_im : sum_im;
-    shift3_q    <= shift2_q;
-    operate3_q  <= operate2_q;
-    flush3_q    <= flush2_q;
-    align3_q    <= align2_q;
-    exponent3_q <= exponent2_q;
+    sum_re_q      <= sum_re;
+    sum_im_q      <= sum_im;
+    accumulate3_q <= accumulate2_q;
+    subtract3_q   <= subtract2_q;
+    shift3_q      <= shift2_q;
+    operate3_q    <= operate2_q;
+    flush3_q      <= flush2_q;
+    align3_q      <= align2_q;
+    exponent3_q   <= exponent2_q;
   end
 
   // ==========================================================================
@@ -245,8 +285,10 @@ module grk_mac_lane (
   endfunction
 
   always_ff @(posedge clk) begin
-    term_re_q   <= round_shift(sum_re_q, shift3_q);
-    term_im_q   <= round_shift(sum_im_q, shift3_q);
+    term_re_q     <= round_shift(sum_re_q, shift3_q);
+    term_im_q     <= round_shift(sum_im_q, shift3_q);
+    accumulate4_q <= accumulate3_q;
+    subtract4_q   <= subtract3_q;
   end
 
   // ==========================================================================
@@ -265,8 +307,8 @@ module grk_mac_lane (
 
   assign current_re = read_q[15:0];
   assign current_im = read_q[31:16];
-  assign updated_re = subtract ? 35'(current_re) - 35'(term_re_q) : 35'(current_re) + 35'(term_re_q);
-  assign updated_im = subtract ? 35'(current_im) - 35'(term_im_q) : 35'(current_im) + 35'(term_im_q);
+  assign updated_re = subtract4_q ? 35'(current_re) - 35'(term_re_q) : 35'(current_re) + 35'(term_re_q);
+  assign updated_im = subtract4_q ? 35'(current_im) - 35'(term_im_q) : 35'(current_im) + 35'(term_im_q);
 
   always_ff @(posedge clk) begin
     write_data <= {saturate(updated_im), saturate(updated_re)};
@@ -297,7 +339,7 @@ module grk_mac_lane (
       total_re       <= '0;
       total_im       <= '0;
       total_exponent <= start_exponent;
-    end else if (operate4_q && mode_accumulate) begin
+    end else if (operate4_q && accumulate4_q) begin
       total_re       <= aligned_re + 38'(term_re_q);
       total_im       <= aligned_im + 38'(term_im_q);
       total_exponent <= exponent4_q;

@@ -4,40 +4,40 @@
 // ----------------------------------------------------------------------------
 
 module grk_mac_norm #(
-  parameter int WIDTH = 32
+  parameter int WIDTH        = 32,
+  parameter int EXPONENT_MAX = 31
 ) (
   input  logic                    clk,
 
   input  logic signed [WIDTH-1:0] x_re,
   input  logic signed [WIDTH-1:0] x_im,
   input  logic signed [7:0]       scale,
-  input  logic signed [7:0]       exponent_max,
 
   output logic signed [15:0]      m_re,
   output logic signed [15:0]      m_im,
-  output logic signed [5:0]       exponent
+  output logic signed [5:0]       exponent,
+  output logic signed [15:0]      m_re_next,
+  output logic signed [15:0]      m_im_next,
+  output logic signed [5:0]       exponent_next
 );
 
-  logic signed [WIDTH-1:0] x_re_q;
-  logic signed [WIDTH-1:0] x_im_q;
-  logic signed [7:0]       scale_q;
-  logic signed [7:0]       exponent_max_q;
-  logic signed [7:0]       shift_q;
+  logic signed [5:0]       shift_q;
   logic                    zero_q;
+  logic                    limit_q;
+  logic [4:0]              raise_q;
+  logic signed [5:0]       exponent_q;
 
   logic [WIDTH-2:0]        change;
   logic signed [7:0]       shift;
-  logic signed [WIDTH:0]   rounded_re;
-  logic signed [WIDTH:0]   rounded_im;
-  logic signed [15:0]      mantissa_re;
-  logic signed [15:0]      mantissa_im;
   logic signed [8:0]       exponent_full;
   logic signed [8:0]       excess;
-  logic signed [15:0]      limited_re;
-  logic signed [15:0]      limited_im;
+  logic signed [17:0]      twice_re;
+  logic signed [17:0]      twice_im;
+  logic signed [16:0]      rounded_re;
+  logic signed [16:0]      rounded_im;
 
   // ==========================================================================
-  // Width of the wider component
+  // Width of the wider component, exponent and limits
   // ==========================================================================
 
   assign change = (x_re[WIDTH-2:0] ^ x_re[WIDTH-1:1]) | (x_im[WIDTH-2:0] ^ x_im[WIDTH-1:1]);
@@ -51,89 +51,61 @@ module grk_mac_norm #(
     end
   end
 
+  assign exponent_full = 9'(scale) + 9'sd15 + 9'(shift);
+  assign excess        = exponent_full - 9'(EXPONENT_MAX);
+
   always_ff @(posedge clk) begin
-    x_re_q         <= x_re;
-    x_im_q         <= x_im;
-    scale_q        <= scale;
-    exponent_max_q <= exponent_max;
-    shift_q        <= shift;
-    zero_q         <= (x_re == '0) && (x_im == '0);
+    shift_q    <= 6'(shift);
+    zero_q     <= ((x_re == '0) && (x_im == '0)) || exponent_full < -9'sd32;
+    limit_q    <= excess > 9'sd0;
+    raise_q    <= (excess > 9'sd16) ? 5'd16 : 5'(excess);
+    exponent_q <= (excess > 9'sd0) ? 6'(EXPONENT_MAX) : exponent_full[5:0];
   end
 
   // ==========================================================================
   // Rounding shift and saturation
   // ==========================================================================
 
-  function automatic logic signed [15:0] saturate(input logic signed [WIDTH:0] value);
-    if (value > (WIDTH + 1)'(32767)) begin
-      return 16'sh7FFF;
+  // The input is read again in this stage, so the user holds it for two
+  // cycles. The shift leaves each component within 16 bits, so the rounded
+  // value needs 17 bits. Shifting twice the value and adding one rounds it.
+  function automatic logic signed [17:0] shift_twice(input logic signed [WIDTH-1:0] value,
+                                                     input logic signed [7:0]       amount);
+    logic signed [WIDTH:0] doubled;
+    doubled = {value, 1'b0};
+    if (amount >= 0) begin
+      return 18'(doubled >>> amount);
     end
-    if (value < -(WIDTH + 1)'(32768)) begin
-      return -16'sh8000;
-    end
-    return value[15:0];
+    return 18'(doubled <<< (-amount));
   endfunction
 
-  function automatic logic signed [WIDTH:0] round_shift(input logic signed [WIDTH-1:0] value,
-                                                        input logic signed [7:0]       amount);
-    logic signed [WIDTH:0] wide;
-    wide = {value[WIDTH-1], value};
-    if (amount > 0) begin
-      wide = wide + ((WIDTH + 1)'(1) << (amount - 1));
-      return wide >>> amount;
-    end
-    return wide << (-amount);
-  endfunction
-
-  function automatic logic signed [15:0] saturate_left(input logic signed [15:0] value,
-                                                       input logic signed [8:0]  amount);
-    logic signed [31:0] wide;
-    if (value == '0) begin
-      return '0;
-    end
-    if (amount >= 9'sd16) begin
-      return value[15] ? -16'sh8000 : 16'sh7FFF;
-    end
-    wide = 32'(value) <<< amount[3:0];
-    if (wide > 32'sd32767) begin
+  function automatic logic signed [15:0] saturate(input logic signed [16:0] value,
+                                                  input logic               limit,
+                                                  input logic [4:0]         raise);
+    logic signed [32:0] wide;
+    wide = limit ? (33'(value) <<< raise) : 33'(value);
+    if (wide > 33'sd32767) begin
       return 16'sh7FFF;
     end
-    if (wide < -32'sd32768) begin
+    if (wide < -33'sd32768) begin
       return -16'sh8000;
     end
     return wide[15:0];
   endfunction
 
-  assign rounded_re    = round_shift(x_re_q, shift_q);
-  assign rounded_im    = round_shift(x_im_q, shift_q);
-  assign mantissa_re   = saturate(rounded_re);
-  assign mantissa_im   = saturate(rounded_im);
-  assign exponent_full = 9'(scale_q) + 9'sd15 + 9'(shift_q);
-  assign excess        = exponent_full - 9'(exponent_max_q);
+  assign exponent_next = zero_q ? -6'sd32 : exponent_q;
 
-  always_comb begin
-    limited_re = mantissa_re;
-    limited_im = mantissa_im;
-    if (excess > 9'sd0) begin
-      limited_re = saturate_left(mantissa_re, excess);
-      limited_im = saturate_left(mantissa_im, excess);
-    end
-  end
+  assign twice_re   = shift_twice(x_re, 8'(shift_q));
+  assign twice_im   = shift_twice(x_im, 8'(shift_q));
+  assign rounded_re = 17'((twice_re + 18'sd1) >>> 1);
+  assign rounded_im = 17'((twice_im + 18'sd1) >>> 1);
+  assign m_re_next  = zero_q ? '0 : saturate(rounded_re, limit_q, raise_q);
+  assign m_im_next  = zero_q ? '0 : saturate(rounded_im, limit_q, raise_q);
 
   always_ff @(posedge clk) begin
-    if (zero_q || exponent_full < -9'sd32) begin
-      m_re     <= '0;
-      m_im     <= '0;
-      exponent <= -6'sd32;
-    end else if (excess > 9'sd0) begin
-      m_re     <= limited_re;
-      m_im     <= limited_im;
-      exponent <= exponent_max_q[5:0];
-    end else begin
-      m_re     <= mantissa_re;
-      m_im     <= mantissa_im;
-      exponent <= exponent_full[5:0];
-    end
+    m_re     <= m_re_next;
+    m_im     <= m_im_next;
+    exponent <= exponent_next;
   end
 
 endmodule

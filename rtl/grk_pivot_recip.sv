@@ -55,19 +55,18 @@ module grk_pivot_recip #(
   logic [3:0]         shift3_q;
   logic [3:0]         shift4_q;
   logic [14:0]        normal2_q;
-  logic [14:0]        seed_q;
-  logic [14:0]        seed2_q;
-  logic [14:0]        seed3_q;
+  logic [8:0]         seed_q;
+  logic [8:0]         seed2_q;
+  logic [8:0]         seed3_q;
   logic signed [11:0] error_q;
-  logic signed [26:0] step_q;
+  logic signed [21:0] step_q;
 
   logic               below_floor;
   logic [14:0]        pivot;
   logic [3:0]         leading;
-  logic [14:0]        seed_value;
-  logic [29:0]        error_product;
-  logic signed [30:0] error_offset;
-  logic signed [26:0] step_product;
+  logic [24:0]        error_product;
+  logic signed [26:0] error_offset;
+  logic signed [21:0] step_product;
   logic signed [16:0] newton;
 
   // ==========================================================================
@@ -133,10 +132,11 @@ module grk_pivot_recip #(
   // Stage 2: seed
   // ==========================================================================
 
-  assign seed_value = {1'b1, SEED[normal_q[13:7]], 5'b0};
-
+  // The seed is (512 + table entry) * 32. Only the entry is registered, and
+  // its constant bits are restored at each product. For every pivot the error
+  // term fits in 12 bits and its product with the seed in 22 bits.
   always_ff @(posedge clk) begin
-    seed_q    <= seed_value;
+    seed_q    <= SEED[normal_q[13:7]];
     normal2_q <= normal_q;
     shift2_q  <= shift_q;
   end
@@ -145,11 +145,11 @@ module grk_pivot_recip #(
   // Stage 3: error of the seed
   // ==========================================================================
 
-  assign error_product = normal2_q * seed_q;
-  assign error_offset  = $signed({1'b0, error_product}) - 31'sd536870912 + 31'sd1024;
+  assign error_product = normal2_q * {1'b1, seed_q};
+  assign error_offset  = $signed({2'b0, error_product}) - 27'sd16777216 + 27'sd32;
 
   always_ff @(posedge clk) begin
-    error_q  <= 12'(error_offset >>> 11);
+    error_q  <= 12'(error_offset >>> 6);
     seed2_q  <= seed_q;
     shift3_q <= shift2_q;
   end
@@ -158,7 +158,7 @@ module grk_pivot_recip #(
   // Stage 4: Newton product
   // ==========================================================================
 
-  assign step_product = $signed({1'b0, seed2_q}) * error_q;
+  assign step_product = $signed({2'b01, seed2_q}) * error_q;
 
   always_ff @(posedge clk) begin
     step_q   <= step_product;
@@ -172,7 +172,7 @@ module grk_pivot_recip #(
 
   // The result is registered by the user, which keeps one reciprocal per
   // carrier.
-  assign newton = $signed({2'b0, seed3_q}) - 17'((step_q + 27'sd131072) >>> 18);
+  assign newton = $signed({2'b01, seed3_q, 5'b0}) - 17'((step_q + 22'sd4096) >>> 13);
 
   always_comb begin
     if (newton > 17'sd32767) begin
