@@ -1,0 +1,109 @@
+# ----------------------------------------------------------------------------
+# eqcheck.mk
+# Placed netlist against the RTL with eqcheck
+# ----------------------------------------------------------------------------
+
+EQCHECK         ?= eqcheck
+EQ_THREADS      ?= 4
+EQ_BUDGET       ?= 900
+EQ_STITCHED_ODB ?= $(ORFS_RESULTS)/3_3_place_gp.odb
+EQ_PLACED_ODB   ?= $(ORFS_RESULTS)/3_place.odb
+
+# eqcheck refuses a path through a link and inputs in its own folder, so each
+# proof runs in a real folder with its inputs in in/.
+EQ_DIR := $(shell readlink -f build)/dft/eqcheck
+
+EQ_SYNTH_ENV = PLATFORM_DIR=$(KIT_DIR) SRAM_DIR=$(SRAM_DIR) GRK_MACROS="$(MACROS)" \
+               EQ_STAGES=$(EQ_DIR)/rtl/in/stages
+EQ_LIBERTY   = [$(shell printf "'%s', " $(SLOW_LIBS) | sed 's/, $$//')]
+
+# Writes the netlist of database $(1) without scan_out into $(2)
+define eq_netlist
+	EQ_ODB=$(abspath $(1)) EQ_NETLIST=$(2) $(LAYPNR) -exit -threads $(EQ_THREADS) \
+	  $(CURDIR)/tools/eqcheck_netlist.tcl > $(2).log 2>&1
+endef
+
+# Runs the proof in folder $(1)
+define eq_prove
+	@cd $(1) && $(EQCHECK) --config job.yaml > run.log 2>&1; status=$$?; \
+	grep -E "Verdict|diagnosis" run.log | cut -c1-600; \
+	echo "eqcheck: $(notdir $(1)) exit $$status after $$(( $$(date +%s) - $$(cat $(EQ_DIR)/start) )) s"; \
+	exit $$status
+endef
+
+.PHONY: eqcheck
+
+# ============================================================================
+# Equivalence
+# ============================================================================
+
+# The proof runs in two steps. The RTL is proved against the netlist as
+# stitched after global placement, whose registers and logic the synthesis
+# stages still describe. That netlist is then proved against the placed one
+# register by register, since repair changes only logic between registers.
+# Proved in one step, the repaired logic left the search without an answer
+# after 20 minutes.
+eqcheck:
+	@test -f $(EQ_STITCHED_ODB) || { echo "eqcheck: $(EQ_STITCHED_ODB) is missing, run make place first"; exit 1; }
+	@test -f $(EQ_PLACED_ODB) || { echo "eqcheck: $(EQ_PLACED_ODB) is missing, run make place first"; exit 1; }
+	@test $(EQ_STITCHED_ODB) -nt $(NETLIST) || { echo "eqcheck: $(EQ_STITCHED_ODB) is older than $(NETLIST)"; exit 1; }
+	rm -rf $(EQ_DIR)
+	mkdir -p $(EQ_DIR)/rtl/in $(EQ_DIR)/layout/in $(EQ_DIR)/synth
+	date +%s > $(EQ_DIR)/start
+
+# Synthesis again with its stages kept. It must give the flow's netlist byte
+# for byte, which also shows that the RTL has not changed since.
+	cd $(EQ_DIR)/synth && $(EQ_SYNTH_ENV) $(GATESYN) $(CURDIR)/tools/eqcheck_stages.tcl \
+	  $(CURDIR)/tools/synth.tcl grk_top $(abspath $(RTL_LIST)) $(abspath $(FLOW_SDC)) $(EQ_DIR)/synth \
+	  $(EQ_THREADS) > synth.log 2>&1
+	@cmp -s $(EQ_DIR)/synth/grk_top.v $(NETLIST) || \
+	  { echo "eqcheck: the RTL or synthesis changed after $(NETLIST) was built, run make place"; exit 1; }
+
+# Netlists and reference
+	$(call eq_netlist,$(EQ_STITCHED_ODB),$(EQ_DIR)/rtl/in/grk_top.v)
+	cp $(EQ_DIR)/rtl/in/grk_top.v $(EQ_DIR)/layout/in/stitched.v
+	$(call eq_netlist,$(EQ_PLACED_ODB),$(EQ_DIR)/layout/in/placed.v)
+	$(GATESYN) ref --top grk_top $(foreach lib,$(SLOW_LIBS),--lib $(lib)) --remove-port scan_out \
+	  --findings $(EQ_DIR)/rtl/in/findings.txt -o $(EQ_DIR)/rtl/in/ref.v -f $(abspath $(RTL_LIST)) \
+	  > $(EQ_DIR)/rtl/ref.log 2>&1
+
+# RTL against the stitched netlist. The reference's x values come from reads
+# past the end of an array in the MAC array, where synthesis may put any
+# value, so the netlist may hold any value there.
+	printf '%s\n' \
+	  "input_paths:" \
+	  "  - ['in/ref.v', 'in/ref.v.boxes']" \
+	  "  - ['in/grk_top.v', 'in/ref.v.boxes']" \
+	  "verilog_design1_top: 'grk_top'" \
+	  "verilog_design2_top: 'grk_top'" \
+	  "liberty_files: $(EQ_LIBERTY)" \
+	  "mode: replace" \
+	  "golden_x: dont_care" \
+	  "coarse_cells: true" \
+	  "clock: ['clk', 'axi_aclk', 'tck']" \
+	  "control_rule: off" \
+	  "constants: {scan_en: 0}" \
+	  "hints: ['in/stages']" \
+	  "report_json: 'report.json'" \
+	  "log_file: 'eqcheck.log'" \
+	  "threads: $(EQ_THREADS)" \
+	  "budget_wall_s: $(EQ_BUDGET)" \
+	  > $(EQ_DIR)/rtl/job.yaml
+	$(call eq_prove,$(EQ_DIR)/rtl)
+
+# Stitched against placed netlist, register by register
+	printf '%s\n' \
+	  "input_paths: ['in/stitched.v', 'in/placed.v']" \
+	  "verilog_design1_top: 'grk_top'" \
+	  "verilog_design2_top: 'grk_top'" \
+	  "liberty_files: $(EQ_LIBERTY)" \
+	  "registers: paired" \
+	  "clock: ['clk', 'axi_aclk', 'tck']" \
+	  "control_rule: off" \
+	  "constants: {scan_en: 0}" \
+	  "report_json: 'report.json'" \
+	  "log_file: 'eqcheck.log'" \
+	  "threads: $(EQ_THREADS)" \
+	  "budget_wall_s: $(EQ_BUDGET)" \
+	  > $(EQ_DIR)/layout/job.yaml
+	$(call eq_prove,$(EQ_DIR)/layout)

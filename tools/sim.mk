@@ -1,0 +1,71 @@
+# ----------------------------------------------------------------------------
+# sim.mk
+# Reset and scan shift simulations with Poppy
+# ----------------------------------------------------------------------------
+
+POPPY       ?= poppy
+SIM_THREADS ?= 4
+SIM_SEED    ?= 1
+SIM_ODB     ?= $(ORFS_RESULTS)/3_place.odb
+SIM_DIR     := build/dft/sim
+
+CELL_DIR    := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+CELL_MODELS := $(CELL_DIR)/sg13g2_udp.v $(CELL_DIR)/sg13g2_stdcell.v
+SRAM_MODELS := $(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+               $(SRAM_DIR)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+               $(foreach macro,$(MACROS),$(SRAM_DIR)/verilog/$(macro).v)
+
+# Runs on a bad input: RESET_SIM_ARGS=+x_input=rst_n leaves that input
+# unknown, and SCAN_BREAK="3 500" cuts the scan input of register 500 of
+# chain 3.
+RESET_SIM_ARGS ?=
+SCAN_BREAK     ?=
+
+.PHONY: reset-sim scan-sim
+
+# ============================================================================
+# Four-state reset simulation of the RTL
+# ============================================================================
+
+reset-sim:
+	mkdir -p $(SIM_DIR)/reset
+	$(PYTHON) -c 'import json; design = json.load(open("$(DESIGN_JSON)")); \
+	  print("\n".join(["-DFUNCTIONAL"] + ["+incdir+" + folder for folder in design.get("inc") or []] \
+	  + "$(CELL_MODELS) $(SRAM_MODELS)".split() + design["files"] + ["tests/netlist/grk_reset_tb.sv"]))' \
+	  > $(SIM_DIR)/reset/files.f
+	@start=$$(date +%s); \
+	$(POPPY) sim -f $(SIM_DIR)/reset/files.f --top grk_reset_tb --seed $(SIM_SEED) \
+	  --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) --cache $(SIM_DIR)/reset/cache \
+	  $(RESET_SIM_ARGS) > $(SIM_DIR)/reset/sim.log 2>&1; status=$$?; \
+	grep -E "reset-sim|Error|error" $(SIM_DIR)/reset/sim.log | head -40; \
+	grep -q "reset-sim: PASS" $(SIM_DIR)/reset/sim.log || status=1; \
+	echo "reset-sim: exit $$status after $$(( $$(date +%s) - start )) s"; \
+	exit $$status
+
+# ============================================================================
+# Scan shift simulation of the placed netlist
+# ============================================================================
+
+# The netlist and the chain definition come from one database, and the chain
+# lengths from that definition.
+scan-sim:
+	@test -f $(SIM_ODB) || { echo "scan-sim: $(SIM_ODB) is missing, run make place first"; exit 1; }
+	mkdir -p $(SIM_DIR)/scan
+	@start=$$(date +%s); \
+	SIM_ODB=$(abspath $(SIM_ODB)) SIM_NETLIST=$(abspath $(SIM_DIR))/scan/grk_top.v \
+	  SIM_CHAINS=$(abspath $(SIM_DIR))/scan/grk_scan_chains.def SIM_BREAK="$(SCAN_BREAK)" \
+	  GRK_ROOT=$(CURDIR) $(LAYPNR) -exit -threads $(SIM_THREADS) $(CURDIR)/tools/sim_netlist.tcl \
+	  > $(SIM_DIR)/scan/netlist.log 2>&1 \
+	  || { tail -5 $(SIM_DIR)/scan/netlist.log; echo "scan-sim: netlist export failed"; exit 1; }; \
+	lengths=$$(awk '/^ *- chain_/ { c = substr($$2, 7) } /\( IN SCD \)/ { n[c]++ } \
+	  END { for (c = 0; c < 8; c++) printf "+chain%d=%d ", c, n[c] }' $(SIM_DIR)/scan/grk_scan_chains.def); \
+	echo "scan-sim: $$lengths"; \
+	printf '%s\n' -DFUNCTIONAL -nospecify $(CELL_MODELS) $(SRAM_MODELS) \
+	  $(SIM_DIR)/scan/grk_top.v tests/netlist/grk_scan_tb.sv > $(SIM_DIR)/scan/files.f; \
+	$(POPPY) sim -f $(SIM_DIR)/scan/files.f --top grk_scan_tb --seed $(SIM_SEED) \
+	  --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) --cache $(SIM_DIR)/scan/cache \
+	  $$lengths > $(SIM_DIR)/scan/sim.log 2>&1; status=$$?; \
+	grep -E "scan-sim|Error|error" $(SIM_DIR)/scan/sim.log | head -40; \
+	grep -q "scan-sim: PASS" $(SIM_DIR)/scan/sim.log || status=1; \
+	echo "scan-sim: exit $$status after $$(( $$(date +%s) - start )) s"; \
+	exit $$status
