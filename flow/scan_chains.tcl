@@ -5,6 +5,8 @@
 
 # The chains are traced on the database from each scan_in port, past any
 # buffer that repair has put on them, so the view holds what the layout holds.
+# Repair also resizes scan registers and gates, so cells are matched by
+# family, never by drive strength.
 
 set block       [ord::get_db_block]
 set chain_count 8
@@ -65,7 +67,8 @@ for {set c 0} {$c < $chain_count} {incr c} {
             lassign $reached load inverted
             set master [[[$load getInst] getMaster] getName]
             set pin [[$load getMTerm] getName]
-            if {($master eq "sg13g2_sdfrbpq_1" && $pin eq "SCD") || ($master eq "sg13g2_dllrq_1" && $pin eq "D")} {
+            if {([regexp {^sg13g2_sdfrbpq_\d+$} $master] && $pin eq "SCD") ||
+                ([regexp {^sg13g2_dllrq_\d+$} $master] && $pin eq "D")} {
                 if {$next ne ""} {
                     error "scan_chains: chain $c forks at [[$load getInst] getName]"
                 }
@@ -73,7 +76,7 @@ for {set c 0} {$c < $chain_count} {incr c} {
                     error "scan_chains: chain $c inverts ahead of [[$load getInst] getName]"
                 }
                 set next $load
-            } elseif {$master eq "sg13g2_and2_1"} {
+            } elseif {[regexp {^sg13g2_and2_\d+$} $master]} {
                 set gate $load
             }
         }

@@ -110,7 +110,7 @@ proc ::scan_first_stage {inst roots} {
 
 set registers {}
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne "sg13g2_sdfrbpq_1"} {
+    if {![regexp {^sg13g2_sdfrbpq_\d+$} [[$inst getMaster] getName]]} {
         continue
     }
     if {![$inst isPlaced]} {

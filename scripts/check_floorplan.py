@@ -26,6 +26,11 @@ PHYSICAL_CELLS = re.compile(r"^sg13g2_(fill|decap|antennanp)")
 BUFFERS = re.compile(r"^sg13g2_(buf|dlygate|inv)")
 CLOCK_BUFFERS = re.compile(r"^sg13g2_(buf|inv|clkbuf|clkinv)_")
 CLOCK_GATES = re.compile(r"^sg13g2_s?lgcp")
+# Repair resizes scan registers and gates, so cells are matched by family.
+SCAN_REGISTERS = re.compile(r"^sg13g2_sdfrbpq_\d+$")
+LOCKUP_LATCHES = re.compile(r"^sg13g2_dllrq_\d+$")
+SCAN_OUT_GATES = re.compile(r"^sg13g2_and2_\d+$")
+TIE_HIGH = re.compile(r"^sg13g2_tiehi$")
 ASYNCHRONOUS_PORTS = ("rst_n", "axi_aresetn")
 
 
@@ -266,8 +271,9 @@ class Netlist:
             net = self.net_of.get((driver[0], "A"))
 
     def branch(self, instance):
-        """Clock gate or port that a register's clock comes from."""
-        driver = self.source(self.net_of.get((instance, "CLK")), CLOCK_BUFFERS)
+        """Clock gate or port that a register's or a latch's clock comes from."""
+        clock = self.net_of.get((instance, "CLK")) or self.net_of.get((instance, "GATE_N"))
+        driver = self.source(clock, CLOCK_BUFFERS)
         if driver is None:
             return None
         return driver[1] if driver[0] == "PIN" else driver[0]
@@ -287,7 +293,20 @@ class Netlist:
         return None
 
 
+def scan_mode_source(netlist):
+    """Register behind the test enables of the clock gates, through buffers."""
+    sources = set()
+    for instance, component in netlist.components.items():
+        if CLOCK_GATES.match(component["master"]):
+            sources.add(netlist.source(netlist.net_of.get((instance, "SCE")), BUFFERS))
+    sources.discard(None)
+    return sources.pop() if len(sources) == 1 else None
+
+
 def trace_chains(netlist, problems):
+    scan_mode = scan_mode_source(netlist)
+    if scan_mode is None or scan_mode[0] == "PIN":
+        problems.append("the clock gates' test enables do not come from one scan-mode register")
     chains = []
     for c in range(CHAIN_COUNT):
         port = "scan_in[%d]" % c
@@ -301,9 +320,9 @@ def trace_chains(netlist, problems):
         while not ended:
             loads = netlist.loads(net, with_parity=True)
             steps = [(i, p, odd) for i, p, odd in loads
-                     if (netlist.master(i) == "sg13g2_sdfrbpq_1" and p == "SCD")
-                     or (netlist.master(i) == "sg13g2_dllrq_1" and p == "D")]
-            gates = [i for i, p, odd in loads if netlist.master(i).startswith("sg13g2_and2") and p in ("A", "B")]
+                     if (SCAN_REGISTERS.match(netlist.master(i)) and p == "SCD")
+                     or (LOCKUP_LATCHES.match(netlist.master(i)) and p == "D")]
+            gates = [(i, p) for i, p, odd in loads if SCAN_OUT_GATES.match(netlist.master(i)) and p in ("A", "B")]
             if len(steps) > 1:
                 problems.append("chain %d forks after %d elements" % (c, len(elements)))
                 break
@@ -317,9 +336,12 @@ def trace_chains(netlist, problems):
                 elements.append(instance)
                 net = netlist.net_of.get((instance, "Q"))
                 continue
-            for gate in gates:
+            for gate, pin in gates:
                 if "scan_out[%d]" % c in netlist.ports_reached(netlist.net_of.get((gate, "X"))):
                     ended = True
+                    enable = netlist.net_of.get((gate, "B" if pin == "A" else "A"))
+                    if netlist.source(enable, BUFFERS) != scan_mode:
+                        problems.append("scan_out[%d] is not gated by the scan-mode register" % c)
             if not ended:
                 problems.append("chain %d stops after %d elements without reaching scan_out[%d]" % (c, len(elements), c))
                 break
@@ -342,9 +364,9 @@ def first_stage(netlist, instance):
     readers = []
     for reader, pin in netlist.loads(netlist.net_of.get((instance, "Q"))):
         master = netlist.master(reader)
-        if pin == "SCD" or master == "sg13g2_dllrq_1":
+        if pin == "SCD" or LOCKUP_LATCHES.match(master):
             continue
-        if master.startswith("sg13g2_and2") and any(port.startswith("scan_out") for port in netlist.ports_reached(netlist.net_of.get((reader, "X")))):
+        if SCAN_OUT_GATES.match(master) and any(port.startswith("scan_out") for port in netlist.ports_reached(netlist.net_of.get((reader, "X")))):
             continue
         readers.append((reader, pin))
     return len(readers) == 1 and readers[0][1] == "D"
@@ -531,20 +553,25 @@ def check(design, settings, masters):
     netlist = Netlist(design)
     problems = []
     chains = trace_chains(netlist, problems)
-    registers = {name for name, c in components.items() if c["master"] == "sg13g2_sdfrbpq_1"}
+    registers = {name for name, c in components.items() if SCAN_REGISTERS.match(c["master"])}
     lengths = []
     lockups = 0
     for c, chain in enumerate(chains):
         if chain is None:
             continue
-        flops = [i for i in chain if netlist.master(i) == "sg13g2_sdfrbpq_1"]
+        flops = [i for i in chain if SCAN_REGISTERS.match(netlist.master(i))]
         lengths.append(len(flops))
         previous = None
         crossing = False
         for instance in chain:
-            if netlist.master(instance) == "sg13g2_dllrq_1":
+            if LOCKUP_LATCHES.match(netlist.master(instance)):
                 crossing = True
                 lockups += 1
+                reset = netlist.source(netlist.net_of.get((instance, "RESET_B")), BUFFERS)
+                if reset is None or reset[0] == "PIN" or not TIE_HIGH.match(netlist.master(reset[0])):
+                    problems.append("lockup latch %s has RESET_B not tied high" % instance)
+                if previous is not None and netlist.branch(instance) != netlist.branch(previous):
+                    problems.append("lockup latch %s is not clocked with %s" % (instance, previous))
                 continue
             if previous is not None and netlist.branch(previous) != netlist.branch(instance) and not crossing:
                 problems.append("chain %d passes from %s to %s with no lockup latch" % (c, netlist.branch(previous), netlist.branch(instance)))

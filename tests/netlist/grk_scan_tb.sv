@@ -1,0 +1,282 @@
+// ----------------------------------------------------------------------------
+// grk_scan_tb.sv
+// Scan shift through every chain of the netlist
+// ----------------------------------------------------------------------------
+
+`timescale 1ns/1ps
+
+module grk_scan_tb;
+
+  localparam real SHIFT_PERIOD = 40.0;
+  localparam real TCK_PERIOD   = 50.0;
+  localparam int  CHAINS       = 8;
+  localparam int  RESET_CYCLES = 4;
+
+  // ==========================================================================
+  // Ports
+  // ==========================================================================
+
+  logic        clk = 1'b0;
+  logic        rst_n;
+  logic        dsp_valid;
+  logic        dsp_ready;
+  logic [23:0] dsp_data;
+  logic [4:0]  dsp_finger;
+  logic        dsp_carrier;
+  logic [3:0]  dsp_symbol;
+  logic        dsp_last;
+  logic        path_valid;
+  logic        path_ready;
+  logic [47:0] path_data;
+  logic        wgt_valid;
+  logic        wgt_ready;
+  logic [31:0] wgt_data;
+  logic [4:0]  wgt_index;
+  logic        wgt_carrier;
+  logic [5:0]  wgt_exponent;
+  logic        wgt_last;
+  logic        axi_aclk = 1'b0;
+  logic        axi_aresetn;
+  logic        s_axi_awvalid;
+  logic        s_axi_awready;
+  logic [11:0] s_axi_awaddr;
+  logic        s_axi_wvalid;
+  logic        s_axi_wready;
+  logic [31:0] s_axi_wdata;
+  logic [3:0]  s_axi_wstrb;
+  logic        s_axi_bvalid;
+  logic        s_axi_bready;
+  logic [1:0]  s_axi_bresp;
+  logic        s_axi_arvalid;
+  logic        s_axi_arready;
+  logic [11:0] s_axi_araddr;
+  logic        s_axi_rvalid;
+  logic        s_axi_rready;
+  logic [31:0] s_axi_rdata;
+  logic [1:0]  s_axi_rresp;
+  logic        tck = 1'b0;
+  logic        trst_n;
+  logic        tms;
+  logic        tdi;
+  logic        tdo;
+  logic        scan_en;
+  logic [7:0]  scan_in;
+  logic [7:0]  scan_out;
+
+  grk_top u_dut (.*);
+
+  // ==========================================================================
+  // Clocks
+  // ==========================================================================
+
+  // In shift both core clocks run at the shift period with the same edges.
+  // They stop while the TAP writes the scan-mode register.
+  logic core_clocks_on = 1'b0;
+  logic tck_on         = 1'b0;
+
+  always begin
+    #(SHIFT_PERIOD / 2.0);
+    if (core_clocks_on || clk) begin
+      clk      = ~clk;
+      axi_aclk = clk;
+    end
+  end
+
+  always begin
+    #(TCK_PERIOD / 2.0);
+    if (tck_on || tck) begin
+      tck = ~tck;
+    end
+  end
+
+  // ==========================================================================
+  // Chain lengths
+  // ==========================================================================
+
+  int lengths [CHAINS];
+  int longest;
+
+  initial begin
+    longest = 0;
+    for (int c = 0; c < CHAINS; c++) begin
+      if (!$value$plusargs($sformatf("chain%0d=%%d", c), lengths[c])) begin
+        $error("scan-sim: +chain%0d=LENGTH is missing", c);
+        $finish;
+      end
+      longest = (lengths[c] > longest) ? lengths[c] : longest;
+    end
+  end
+
+  // ==========================================================================
+  // TAP access
+  // ==========================================================================
+
+  task automatic tap_step(input logic mode, input logic data);
+    @(negedge tck);
+    tms = mode;
+    tdi = data;
+    @(posedge tck);
+  endtask
+
+  // From Run-Test/Idle through the IR and the one-bit DR back to Run-Test/Idle
+  task automatic tap_write_scan_mode(input logic value);
+    logic [3:0] instruction;
+    instruction = 4'b1001;
+    tap_step(1'b1, 1'b0);
+    tap_step(1'b1, 1'b0);
+    tap_step(1'b0, 1'b0);
+    tap_step(1'b0, 1'b0);
+    for (int i = 0; i < 4; i++) begin
+      tap_step(i == 3, instruction[i]);
+    end
+    tap_step(1'b1, 1'b0);
+    tap_step(1'b0, 1'b0);
+    tap_step(1'b1, 1'b0);
+    tap_step(1'b0, 1'b0);
+    tap_step(1'b0, 1'b0);
+    tap_step(1'b1, value);
+    tap_step(1'b1, 1'b0);
+    tap_step(1'b0, 1'b0);
+  endtask
+
+  // ==========================================================================
+  // Shift and compare
+  // ==========================================================================
+
+  // Each chain gets its own pseudo-random stream, and every shift edge keeps
+  // the bits it took in. The bit taken in at edge k by a chain of n registers
+  // leaves it after edge k + n - 1. Bits taken in before a reset pulse ended
+  // are not compared, because the pulse clears the core registers.
+  logic [CHAINS-1:0] history [$];
+  logic [31:0]       lfsr [CHAINS];
+  logic              comparing  = 1'b0;
+  int                valid_from = 0;
+  int                edges      = 0;
+  int                compared   = 0;
+  int                mismatches = 0;
+
+  always @(negedge clk) begin
+    if (scan_en) begin
+      for (int c = 0; c < CHAINS; c++) begin
+        lfsr[c]    = {lfsr[c][30:0], lfsr[c][31] ^ lfsr[c][21] ^ lfsr[c][1] ^ lfsr[c][0]};
+        scan_in[c] = lfsr[c][0];
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    if (scan_en) begin
+      history.push_back(scan_in);
+      edges++;
+    end
+  end
+
+  always @(negedge clk) begin
+    if (comparing) begin
+      for (int c = 0; c < CHAINS; c++) begin
+        int entered;
+        entered = edges - lengths[c];
+        if (entered >= valid_from) begin
+          compared++;
+          if (scan_out[c] !== history[entered][c]) begin
+            mismatches++;
+            if (mismatches <= 10) begin
+              $display("%t scan-sim: chain %0d bit %0d reads %b, %b went in", $realtime, c,
+                       entered, scan_out[c], history[entered][c]);
+            end
+          end
+        end
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Sequence
+  // ==========================================================================
+
+  initial begin
+    rst_n         = 1'b0;
+    axi_aresetn   = 1'b0;
+    trst_n        = 1'b0;
+    dsp_valid     = 1'b0;
+    dsp_data      = '0;
+    dsp_finger    = '0;
+    dsp_carrier   = 1'b0;
+    dsp_symbol    = '0;
+    dsp_last      = 1'b0;
+    path_valid    = 1'b0;
+    path_data     = '0;
+    wgt_ready     = 1'b0;
+    s_axi_awvalid = 1'b0;
+    s_axi_awaddr  = '0;
+    s_axi_wvalid  = 1'b0;
+    s_axi_wdata   = '0;
+    s_axi_wstrb   = '0;
+    s_axi_bready  = 1'b0;
+    s_axi_arvalid = 1'b0;
+    s_axi_araddr  = '0;
+    s_axi_rready  = 1'b0;
+    tms           = 1'b1;
+    tdi           = 1'b0;
+    scan_en       = 1'b0;
+    scan_in       = '0;
+    for (int c = 0; c < CHAINS; c++) begin
+      lfsr[c] = 32'h9E3779B9 ^ (32'h01000193 * (c + 1));
+    end
+
+    // Functional reset, then the clocks stop
+    core_clocks_on = 1'b1;
+    tck_on         = 1'b1;
+    repeat (RESET_CYCLES) @(posedge clk);
+    @(negedge clk);
+    rst_n       = 1'b1;
+    axi_aresetn = 1'b1;
+    trst_n      = 1'b1;
+    repeat (RESET_CYCLES) @(posedge clk);
+    core_clocks_on = 1'b0;
+    if (scan_out !== 8'h00) begin
+      mismatches++;
+      $display("scan-sim: scan_out is %b outside scan mode", scan_out);
+    end
+
+    // Scan mode through the TAP
+    tap_step(1'b0, 1'b0);
+    tap_write_scan_mode(1'b1);
+    tck_on = 1'b0;
+    #(SHIFT_PERIOD);
+
+    // Load and unload every chain
+    scan_en        = 1'b1;
+    comparing      = 1'b1;
+    core_clocks_on = 1'b1;
+    repeat (longest * 2 + 8) @(posedge clk);
+
+    // Core reset pulse in mid-shift; scan mode must survive it
+    @(negedge clk);
+    rst_n     = 1'b0;
+    comparing = 1'b0;
+    repeat (RESET_CYCLES) @(posedge clk);
+    @(negedge clk);
+    rst_n      = 1'b1;
+    valid_from = edges;
+    comparing  = 1'b1;
+    repeat (longest * 2 + 8) @(posedge clk);
+    @(negedge clk);
+
+    core_clocks_on = 1'b0;
+    #(SHIFT_PERIOD);
+    if (mismatches == 0 && compared > 0) begin
+      string summary;
+      summary = "";
+      for (int c = 0; c < CHAINS; c++) begin
+        summary = {summary, $sformatf("%0s%0d", (c == 0) ? "" : "/", lengths[c])};
+      end
+      $display("scan-sim: PASS, chains of %0s registers, %0d bits compared, rst_n pulsed in mid-test",
+               summary, compared);
+    end else begin
+      $error("scan-sim: FAIL, %0d of %0d bits differ", mismatches, compared);
+    end
+    $finish;
+  end
+
+endmodule
