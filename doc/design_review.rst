@@ -53,7 +53,8 @@ testbench), the sign-off check or the flow run that shows the fix.
      - serious
      - The test multiplexers are driven from the TAP's scan-mode flop, reset only by
        ``trst_n`` and timed as a static signal.
-     - Scan shift simulation on the final netlist with ``rst_n`` pulsed (not yet run)
+     - Scan shift simulation through every chain with ``rst_n`` pulsed mid-test, run
+       on the placed netlist; on the final netlist not yet run
    * - DR5
      - MBIST could start mid-update, and ``BIST_EN`` could change while ``MEN`` was 1,
        also on an abort.
@@ -94,19 +95,23 @@ testbench), the sign-off check or the flow run that shows the fix.
      - A corridor of at least 60 um runs under C2 and C3, with the vector and weight
        stacks side by side below it. Each channel's tracks are checked against its
        nets.
-     - Global route of the placed design; the floorplan check in CI
+     - Channel count of run 4, after which the vector stack moved to widen the gap
+       to 264.5 um (First placements, section 4); global routing of run 18 without
+       overflow (Routing, section 4); the floorplan check in CI
    * - DR11
      - The 3.0 ns insertion cap had no budget.
      - serious
      - The clock pin sits under the centre channel, the tree is budgeted, a gate
        drives at most 512 registers, and macros are clocked with the registers.
-     - Insertion and skew report after clock tree synthesis in all four modes (not
-       yet run)
+     - Clock report after clock tree synthesis in all four modes, 2.093 ns insertion,
+       0.285 ns skew and at most 392 registers a gate in run 18 (Clock trees,
+       section 4); sign-off timing of the routed database
    * - DR12
      - The unit estimates did not fit the units.
      - minor
      - Estimates raised; the first synthesis sets ``LANES``.
-     - Cell count per unit of the first synthesis, in the run records
+     - Cell count per unit of the first synthesis, which set ``LANES`` to 2 (First
+       synthesis and lane count)
    * - DR13
      - One TopMetal2 strap per edge for both rails would short them, and Metal5
        straps over logic never cross the Metal1 rails.
@@ -118,7 +123,8 @@ testbench), the sign-off check or the flow run that shows the fix.
      - Wrong figures for the read delay, the noise row and the lane distance.
      - minor
      - Figures corrected.
-     - Sign-off timing of the SRAM read paths; ``update_cycles`` of the workload run
+     - Sign-off timing of the SRAM read paths; ``update_cycles`` of the workload run,
+       15,169 cycles
 
 2 Second review
 ===============

@@ -13,9 +13,10 @@ Ataraxy-GRK integration notes
 Ataraxy-GRK is handed over as one flat hard block, ``grk_top``, in IHP SG13G2, with
 signals on Metal2 to Metal5 and its supply on TopMetal2. It sits between the
 despreader on its west edge and the combiner on its east edge, and takes the
-register port, the TAP and scan on its south edge. Its function, clocks and test
-are given in the document Ataraxy-GRK specification, and its ports and registers in
-Ataraxy-GRK interface. These notes give what the chip must provide around the block.
+register port, the TAP and scan on its south edge. The die is 2,418.08 x 1,732.34 um
+(Ataraxy-GRK specification, section 10.1). Its function, clocks and test are given in
+the document Ataraxy-GRK specification, and its ports and registers in Ataraxy-GRK
+interface. These notes give what the chip must provide around the block.
 
 2 Clocks
 ========
@@ -51,9 +52,10 @@ pins is covered only by the clock uncertainty and must be added to it when the c
 is timed.
 
 The core clock's insertion delay inside the block is at most 3.0 ns and its skew at
-most 0.6 ns at the slow corner. The despreader and the combiner are expected to
-balance their trees to the block's insertion delay, which the hand-off Liberty model
-gives for each corner.
+most 0.6 ns at the slow corner. The implemented tree has an insertion delay of about
+2.1 ns and a skew of about 0.3 ns there, with placement parasitics (specification,
+section 9). The despreader and the combiner are expected to balance their trees to
+the block's insertion delay, which the hand-off Liberty model gives for each corner.
 
 In scan shift the tester drives ``clk`` and ``axi_aclk`` alike at 40 ns with the same
 edges, so the chip's divider must be bypassed or both pins driven from the tester.
@@ -133,17 +135,18 @@ Signal pins lie on three edges, as listed below. The north edge carries no signa
    * - West
      - 87
      - Metal3
-     - ``dsp_*`` within the height of the despread-bank stack, ``path_*`` beside the
-       pulse-table stack
+     - ``dsp_*`` in a window from 200 um to 10 um below the despread-bank stack,
+       ``path_*`` beside the strip of the pulse-table stack
    * - East
      - 47
      - Metal3
-     - ``wgt_*`` within the height of the weight-bank stack
+     - ``wgt_*`` beside the strip of the weight-bank stack
    * - South
      - 132
      - Metal2
-     - ``clk`` within 20 um of the covariance column's centre and ``rst_n`` within
-       60 um of it, then ``axi_aclk``, ``axi_aresetn``, ``s_axi_*``, the TAP and scan
+     - ``clk`` within 20 um of the axis of the channel between the covariance banks
+       and ``rst_n`` within 60 um of it, and ``axi_aclk``, ``axi_aresetn``,
+       ``s_axi_*``, the TAP and scan along the rest of the edge
 
 The exact pin positions are in the hand-off LEF. The port budgets of section 6.3 of
 the specification count from the mean clock arrival at the block's registers. They
@@ -237,7 +240,8 @@ they are reported. They are listed below.
    * - SRAM timing
      - the macros' own Liberty views at the slow and fast corners, with no
        extraction inside a macro
-   * - Outline, cell count and utilization
-     - the specification's estimate until RTL freeze, then the first synthesis
-   * - Update time
-     - the specification's budget until the testbench's workload run measures it
+   * - Cell count
+     - the synthesized netlist (specification, section 1), before the cells that
+       timing repair, the clock tree and hold repair add in the layout
+   * - Clock insertion delay and skew
+     - placement parasitics, until the sign-off timing of the routed database

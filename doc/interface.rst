@@ -332,7 +332,7 @@ an update start, ``dsp_ready`` drops until the read has passed it.
 -------------------------
 
 The two ports of a covariance bank are never written and read at one address in one
-cycle; the solver's pipeline orders its accesses so (specification, section 4).
+cycle; the solver's pipeline orders its accesses so (specification, section 4.10).
 
 6.6 MBIST request during an update
 ----------------------------------
@@ -432,8 +432,9 @@ The instructions are listed below; every other code selects BYPASS.
      - MBIST_STATUS
      - 8 bits, read only: [0] done, [1] pass, [2] fail, [6:3] first failing macro
 
-A rising edge of the MBIST request starts a run as soon as no update is running; a
-falling edge aborts a run in progress. Done stays 1 while the request stays 1 after
+A rising edge of the MBIST request starts a run once no update is running and both
+weight banks have been streamed out (section 6.6). A falling edge aborts a run in
+progress. Done stays 1 while the request stays 1 after
 the run. The TAP's done reads 0 from a write of 1 to MBIST_START until the core's done
 has been seen low, so a second run never shows the first one's flag. Pass, fail and
 the macro index are valid when done is 1. The macro indices are: I0 to I3 0 to 3, P0

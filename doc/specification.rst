@@ -19,77 +19,123 @@ the weights against the net response and streams 28 complex weights per carrier.
 Arithmetic is 16-bit fixed point with one block exponent per carrier and update.
 
 The block is implemented in IHP SG13G2 at 140 MHz as one flat level named ``grk``
-(top module ``grk_top``). It holds about 32,000 to 38,000 cells and 14 SRAM macros.
-The units below are listed in data-flow order, from the west edge to the east edge.
+(top module ``grk_top``). It holds 66,610 cells, two MAC lanes and 14 SRAM macros. The
+units are listed below in data-flow order, from the west edge to the east edge. The
+estimate was made at two lanes before the RTL was written, and the cell count is that
+of the synthesized netlist laid out in runs 14 to 18 (Runs). Cells include the logic
+of each unit's macro wrappers and collars, and the pivot unit is counted within the
+MAC array.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 22 40 10 10
+   :widths: 15 21 36 10 9 9
 
    * - Unit
      - Module
      - Function
      - Macros
-     - Cells (estimate)
+     - Estimate
+     - Cells
    * - Despread ingest
      - ``grk_ingest``
      - writes despreads into the slot history, sums the two completed slots into the
        net response at each update start
      - I0 to I3
      - 2,000
+     - 3,616
    * - Record intake
      - ``grk_records``
      - decodes records, sets each carrier's block exponent, scales gains and noise,
        holds one update's parameter set
      - none
      - 2,500
+     - 6,598
    * - Pulse builder
      - ``grk_pulse``
      - forms the pulse-weighted path-sum vector for each chip offset from -8 to +8,
        and the noise entries
      - P0, P1, V0, V1
      - 6,000
+     - 7,832
    * - MAC array
      - ``grk_mac_array``, ``grk_mac_lane``
      - accumulates outer products and the noise term, LDL^H factorization, forward
        and back substitution
      - C0 to C3
-     - 6,500 a lane, plus 500
+     - 13,500
+     - 45,794
    * - Pivot reciprocal
      - ``grk_pivot_recip``
-     - clamps each pivot, computes its reciprocal and broadcasts it to every lane
+     - clamps each pivot, computes its reciprocal and hands it to the lanes
      - none
      - 2,500
+     - in the MAC array
    * - Sequencer
      - ``grk_seq``
      - starts updates, grants the macros to MBIST, status counters
      - none
      - 1,500
+     - 588
    * - Weight stream
      - ``grk_weights``
      - ping-pong weight banks and the output stream
      - W0, W1
      - 500
+     - 1,236
    * - Register port
      - ``grk_axi_regs``
      - AXI4-Lite register file and pulse-table window, on ``axi_aclk``
      - none
      - 1,500
+     - 457
    * - MBIST
      - ``grk_mbist``, ``grk_mbist_collar``
-     - March C- controller and one collar at each macro port
+     - March C- controller, and one collar at each macro port inside the unit that
+       owns the macro
      - none
      - 1,500
+     - 258
    * - TAP
      - ``grk_tap``
      - IEEE 1149.1 controller with IDCODE, BYPASS and the private registers
      - none
      - 400
+     - 223
+   * - Reset synchronizers
+     - ``grk_reset_sync``
+     - core and register-file resets
+     - none
+     -
+     - 8
+   * - Total
+     -
+     -
+     - 14
+     - 31,900
+     - 66,610
 
-The number of MAC lanes, ``LANES`` in ``grk_pkg``, is planned at 3. The first synthesis
-sets it to the value from 2 to 4 whose cell count lies nearest 32,000, and the cycle
-limit follows the lane count (section 3.2). Each SRAM type, the clock gate and the
-synchronizers have their own wrapper module.
+The design is about twice the estimate. Nearly all of the excess lies in the MAC
+array, which takes 45,794 cells against 16,000 estimated for the lanes and the pivot
+unit. The estimate did not allow for the floating-point row multipliers and
+substitutions of section 4, which keep the unscaled columns in the banks and carry an
+exponent with every multiplier and solution element. Each lane therefore holds,
+besides its four 16 x 16 multipliers, a rounding shift and a substitution accumulator
+with its aligning shift, and comes to about 10,000 cells against 6,500. The finish
+unit with its shared normalizer takes about 9,800 cells, and the array control, its
+pipeline and the 28-entry vector register of 38 bits about 11,900 (Solver, section
+10). Record intake and the pulse builder exceed their estimates mainly through the
+1,878 registers that hold one update's parameters (First synthesis and lane count).
+The control units (sequencer, register port, MBIST controller, TAP and resets) come
+to about 1,500 cells together, against 4,900 estimated.
+
+The number of MAC lanes, ``LANES`` in ``grk_pkg``, was planned at 3, to be set by the
+first synthesis to the value from 2 to 4 whose cell count lies nearest 32,000. That
+synthesis gave 87,867 cells at three lanes with about 9,300 cells a lane, which puts
+two lanes at about 78,500 and four at about 97,200 (First synthesis and lane count).
+Two lanes lie nearest the estimate, so ``LANES`` is 2, and the update-time limit is
+that of two lanes, 17,000 cycles (section 3.2). The array has since been reduced to
+the count above. Each SRAM type, the clock gate and the synchronizers have their own
+wrapper module.
 
 Ports, registers, stream handshakes and ordering rules are specified in the document
 Ataraxy-GRK interface and are not repeated here.
@@ -175,8 +221,9 @@ update then proceeds in the order below.
    loop of one carrier is hidden behind the column work of the other. Each column
    first reads the pivot column into a vector register, two entries a cycle. The
    first group of rows starts with row j + 1, whose single update gives the next
-   pivot, and that lane forwards it to the pivot unit. The row multipliers of the next
-   group are scaled while the current group runs.
+   pivot. The row multipliers of the next group are scaled while the current group
+   runs. The next pivot is forwarded to the pivot unit from the write register of
+   lane 0.
 #. Carrier 0 is solved by forward substitution, scaling by the reciprocals and back
    substitution, and its 28 weights are written into the free weight bank. Carrier 1
    follows. ``mac_done`` follows the 56th weight write, and the bank is then full and
@@ -185,99 +232,69 @@ update then proceeds in the order below.
 ``path_ready`` is 0 from the acceptance of the last record until the pulse builder has
 read its last parameter, so the next update's records are taken while the current
 update runs. ``upd_active`` runs from the update start until the last weight is
-written, and enables the clock gates of the lanes, the pivot unit and the pulse
+written, and enables the clock gates of the MAC array, the pivot unit and the pulse
 builder.
 
-3.2 Cycle budget
-----------------
+3.2 Update time
+---------------
 
-The update time counts from the acceptance of the last path record to the acceptance
-of the 56th weight, with a weight consumer that is always ready. The limit is 12,000
-cycles at three lanes, 17,000 at two and 10,000 at four. The budget below counts the
-work of both carriers at each lane count L.
+The update time counts from the acceptance of the update's last path record, or from
+the acceptance of the previous update's last weight where that comes later, to the
+acceptance of its 56th weight. A record set that arrives early waits for the update
+before it, and that wait is not part of the update's own time. The limit is 17,000
+cycles at two lanes, against 12,000 at three and 10,000 at four.
+
+The work of an update was timed phase by phase on a unit bench of the MAC array,
+from ``upd_start`` to ``mac_done``, with a new vector ready 84 cycles after each
+release and one noise entry a cycle (Solver, section 9). The figures are listed below
+for the implemented two lanes and, from the same bench, for three and four. That
+bench is not kept in the repository, so the phase figures cannot be rerun from it.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 34 12 12 12
+   :widths: 52 16 16 16
 
    * - Phase
-     - Count
-     - L = 2
-     - L = 3
-     - L = 4
-   * - Parameter scaling
-     - two carriers of up to 42 cycles
-     - 85
-     - 85
-     - 85
-   * - First vector of each carrier
-     - 2 x 28 entries x 3 pair reads
-     - 168
-     - 168
-     - 168
-   * - Outer products
-     - 2 x 17 x 406 complex MAC / L
-     - 6,902
-     - 4,602
-     - 3,451
-   * - Noise term
-     - 2 x (406 entries + 28 row cycles) at the builder's rate
-     - 868
-     - 868
-     - 868
-   * - Factorization
-     - 2 x (3,654 updates + 378 scalings) / L
-     - 4,032
-     - 2,688
-     - 2,016
-   * - Exposed pivot loop
-     - allowance
-     - 400
-     - 400
-     - 400
-   * - Substitutions
-     - 2 x 812 / L, plus 4 x 28 rows of 5 cycles latency
-     - 1,372
-     - 1,101
-     - 966
-   * - Weight writes, stream and phase changes
-     - allowance
-     - 560
-     - 560
-     - 560
-   * - Total
-     -
-     - 14,387
-     - 10,472
-     - 8,514
-   * - Limit
-     -
-     - 17,000
-     - 12,000
-     - 10,000
+     - 2 lanes
+     - 3 lanes
+     - 4 lanes
+   * - Accumulation and noise passes, both carriers
+     - 8,300
+     - 6,124
+     - 5,036
+   * - Factorization, carriers in alternation
+     - 4,581
+     - 3,489
+     - 2,979
+   * - Substitutions and weight writes
+     - 2,133
+     - 2,117
+     - 2,067
+   * - Total, ``upd_start`` to ``mac_done``
+     - 15,014
+     - 11,730
+     - 10,082
 
-The pulse builder needs 84 cycles for a vector, less than the 102 to 203 cycles that
-the array spends on one, so only the first vector of each carrier is exposed. The
-noise entries are issued at one a cycle with one extra cycle at the start of each row,
-which is slower than the array takes them at any lane count, so the noise phase is set
-by the builder. Counted against the 10-cycle loop of section 3.3, the columns whose
-work is shorter than the loop expose 70, 89 and 104 cycles at two, three and four
-lanes. The 400-cycle allowance keeps the rest as margin for the lane pipeline. The
-read of each pivot column into the array's vector register, two entries a cycle,
-comes to 406 cycles over both carriers and must overlap the other carrier's column
-work to stay within this budget.
+The testbench's workload run measures 15,169 cycles at two lanes, as defined above
+(section 12.2), 89% of the limit. The difference of 155 cycles from the array's own
+time includes the parameter scaling before ``upd_start`` and the stream of the full
+weight bank after ``mac_done``. Adding the same 155 cycles to the unit bench's figures
+gives about 11,900 cycles at three lanes against 12,000, and about 10,240 at four,
+which would miss the limit of 10,000. These two figures are estimates, since only
+two lanes have been run at the top level.
 
-The testbench's workload run measures the update time and prints it as the figure
-``update_cycles``. That figure, not this budget, is checked against the limit.
+Accumulation is the largest phase. The pulse builder needs 84 cycles for a vector,
+less than the array spends on one at any lane count, so only the first vector of each
+carrier is exposed.
 
 3.3 Pivot loop
 --------------
 
 Column j can be scaled only when 1/D_j is at every lane, and D_j is final only after
 the last update from column j - 1. The reciprocal must reach every lane within 10
-cycles of that update, registers included. D_j is forwarded from the lane that wrote
-it and is never read back from a bank. The stages are counted below from the cycle in
-which the last update is written.
+cycles of that update, registers included. D_j is forwarded from the write register
+of lane 0 and is never read back from a bank. The stages at two lanes are counted
+below from the cycle in which the lane result register holds the final D_j.
 
 .. list-table::
    :header-rows: 1
@@ -288,27 +305,35 @@ which the last update is written.
    * - 0
      - lane result register holds the final D_j
    * - 1
-     - pivot unit input register, D_j clamped to the floor
+     - pivot unit input register, after the clamp to the floor, the leading-zero count
+       and the normalizing shift
    * - 2
-     - leading-zero count and normalizing shift
+     - seed x0 from the 128-entry table
    * - 3
-     - seed x0 from a 128-entry table in logic
+     - Newton step, error term of d x x0
    * - 4
-     - Newton step, error term d x x0 - 2^29
+     - Newton step, product x0 x err
    * - 5
-     - Newton step, correction x0 - x0 x err
+     - rounding and limit, reciprocal register of the carrier
    * - 6
-     - rounding and exponent, pivot output register
+     - scaler product of the first row of the group
    * - 7
-     - broadcast register at the centre of the lane band
+     - broadcast register with the first column element, while the multiplier of the
+       second lane is rounded on its way into that lane
    * - 8
      - lane input register
    * - 9
-     - first multiply by 1/D_j
+     - first lane product
 
-One cycle is spare. The pivot unit sits at the centre of the lane band, and the end
-lanes lie up to about 730 um from it, which costs 0.4 to 0.55 ns in one cycle. Each
-clamp pulses ``clamp_event``, which sets STATUS.clamp and counts in CLAMP_COUNT.
+The loop is 9 cycles at two lanes, so one cycle is spare. Each further lane of a group
+adds one cycle, which makes the loop 10 cycles at three lanes, exactly the limit, and
+11 at four, which would miss it (Solver, section 9). The reciprocal register is loaded
+5 cycles after D_j in every column. Because the carriers are factored in alternation,
+the loop is hidden behind the other carrier's column work. In the last columns the
+read of the pivot column from the banks, not the loop, sets the pace, and the first
+lane product follows D_j by 14 cycles at the least. In the test cases the lanes never
+wait for a reciprocal. Each clamp pulses ``clamp_event``, which sets STATUS.clamp and
+counts in CLAMP_COUNT.
 
 4 Numerics
 ==========
@@ -598,8 +623,9 @@ contents.
      - ``RM_IHPSG13_2P_256x32_c2_bm_bist``
      - 4
      - 702.83 x 136.97
-     - 2 x 406 covariance entries, working copy of the 56 net responses
-     - 868 of 1,024
+     - 2 x 406 covariance entries, working copy of the 56 net responses, the 56
+       pivot reciprocals
+     - 924 of 1,024
    * - W0, W1
      - ``RM_IHPSG13_1P_256x32_c2_bm_bist``
      - 2
@@ -637,7 +663,9 @@ The word maps are given below. Complex entries are ``{imag[15:0], real[15:0]}``.
      - Entry (i, k) of carrier c lies in bank (i + k) mod 4 at address
        112c + R(i) + floor(k / 4), with R(i) the sum over i' < i of
        ceil((i' + 1) / 4). Net response i of carrier c lies in bank i mod 4 at
-       address 224 + 7c + floor(i / 4). Addresses 238 to 255 are unused.
+       address 224 + 7c + floor(i / 4). The reciprocal of row i of carrier c lies in
+       bank (i + 2) mod 4 at address 238 + 7c + floor(i / 4), with r in bits 14:0
+       and l in bits 18:15. Addresses 252 to 255 are unused.
    * - W0, W1
      - Address ``{carrier, finger}`` (6 bits) holds the weight mantissa
        ``{imag, real}``. The two exponents of a bank are held in registers beside
@@ -660,8 +688,9 @@ after the request and are held until the next read's data arrive.
 
 Address and data inputs need up to 1.08 ns of hold at the slow corner and 0.42 ns at
 the fast one. The macro ports are clocked with the registers, with no intentional
-lead, and hold is met by delay cells at the pins (about two ``sg13g2_dlygate4sd3_1``
-an input, some 1,700 cells). This leaves about 5 ns of setup on those inputs.
+lead, and hold is met by the layout flow's hold repair, which inserts delay cells with
+a margin of 0.1 ns. This leaves about 5 ns of setup on those inputs. The layout of
+run 18 ends with a hold slack of +0.046 ns over all paths (Routing, section 4).
 ``A_DLY``, ``B_DLY``, ``BM`` and ``BIST_BM`` are tied high. Each port's ``CLK`` and
 ``BIST_CLK`` pins share one gated clock net.
 
@@ -871,8 +900,8 @@ stitched into eight chains, with one ``scan_en`` for all and ``scan_in[c]`` and
 ``scan_out[c]`` for chain c. The rules are the following.
 
 * The chains are cut from one placement order and differ in length by one register at
-  most. About 6,500 registers give about 810 a chain. The count is taken again from
-  each synthesis.
+  most. In run 18 the 8,733 registers outside the TAP form five chains of 1,092 and
+  three of 1,091.
 * A clock branch is the clock gate or clock pin that feeds a register. Each branch is
   walked in bands of 40 um, alternately west to east and east to west, and branches
   follow each other nearest first, so a chain changes branch as seldom as possible.
@@ -907,10 +936,11 @@ data with the expected background two cycles after a read and keeps a sticky fai
 bit.
 
 The macros are tested in two groups. The A ports of all 14 macros run in parallel, and
-then the B ports of C0 to C3. Each group takes 2,560 cycles, so a run takes about
-5,140 cycles from the synchronized request to done, against the limit of 20,000. If
-the MBIST power sets the IR drop (section 11), the A ports are split into two groups,
-which brings a run to about 7,700 cycles.
+then the B ports of C0 to C3. Each group takes 2,560 cycles. The testbench's MBIST run
+measures 5,150 cycles from the TAP write that starts the run to the register read
+that first shows done (section 12.2), against the limit of 20,000. If the MBIST power
+sets the IR drop (section 11), the A ports are split into two groups, which brings a
+run to about 7,700 cycles.
 
 A run follows the sequence below. The sequencer grants it only when no update runs
 and both weight banks are empty with no weight offered, so MBIST never destroys
@@ -967,12 +997,17 @@ test enable driven by scan mode. The gates and their enables are listed below.
    * - Each of the 18 macro ports
      - a request in this or the previous cycle, MBIST active now or in the previous
        cycle, or ``BIST_EN`` high now or in the previous cycle
-   * - Each MAC lane and the pivot unit
+   * - Each MAC lane, the pivot unit and the array's solve datapath
      - ``upd_active``
    * - Pulse builder datapath
      - ``upd_start`` or ``upd_active``
-   * - Record intake parameter store
-     - a record accepted, or the scaling and clearing steps
+   * - Record intake, each finger's and each path's registers
+     - a record for that finger or path accepted, or the clearing of the set
+   * - Record intake, each path gain of each antenna
+     - a path record for that antenna accepted, the scaling of its carrier, or the
+       clearing of the set
+   * - Record intake, noise floors and scaling
+     - a noise record accepted, the scaling steps, or the clearing of the set
 
 The ingest datapath has no gate of its own, because despreads arrive at all times.
 I0 to I3 are clocked only on a despread write, a read or a slot clear, and the C-bank
@@ -999,33 +1034,109 @@ covariance columns. The tree is budgeted as below, and each clock gate drives at
      - 0.4 ns
 
 The ``axi_aclk`` tree is built to the core tree's mean insertion delay, so the two
-clocks keep the edge alignment they have at the pins.
+clocks keep the edge alignment they have at the pins. Its root is delayed by delay
+cells and a trim buffer until its mean arrival lies within 0.05 ns of the core tree's.
+
+The clock tree stage splits every clock gate of more than 512 registers by place into
+copies before the tree is built, since the gates of the solve datapath, the lanes and
+the pulse builder each drive more. The figures of the implemented layout (run 18) are
+listed below, at the slow corner with the 5% late derate and placement parasitics,
+over all registers, lockup latches and macro clock ports (Clock trees, section 4). The
+four modes give the same figures, since no case analysis cuts a clock path.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Figure
+     - Run 18
+     - Limit
+   * - Core insertion delay
+     - 2.093 ns
+     - 3.0 ns
+   * - Core skew
+     - 0.285 ns
+     - 0.6 ns
+   * - ``axi_aclk`` mean arrival against ``clk``
+     - -0.022 ns
+     - within 0.30 ns
+   * - Registers on the largest clock gate
+     - 392
+     - 512
+
+The figures rest on placement parasitics. After routing, the tree is judged by the
+sign-off timing checks.
 
 10 Floorplan
 ============
+
+10.1 Outline
+------------
+
+The outline is derived from the synthesized area. Every register is counted at the
+size of the scan register that replaces it, and the standard cells are grown by 10%
+for timing repair, the clock tree and hold buffers. The core then holds that area and
+the macros at 52% utilization, 1.4 times as wide as it is high, and the die adds a
+10 um margin on each side. The derivation for the netlist of run 18, as the
+floorplan reports it, is given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item
+     - Area or size
+   * - Standard cells of the netlist
+     - 974,329 um2
+   * - Scan registers in place of 8,783 registers
+     - 127,266 um2
+   * - Growth of 10%
+     - 110,159 um2
+   * - 14 macros
+     - 924,676 um2
+   * - Design area
+     - 2,136,430 um2
+   * - Core at 52%
+     - 4,108,519 um2
+   * - Core, width sqrt(1.4 x area) on the site grid, height on the row grid
+     - 2,398.08 x 1,712.34 um
+   * - Die, with a 10 um margin
+     - 2,418.08 x 1,732.34 um
+
+The core area of 4.106 mm2 gives a utilization of 46.2% as synthesized. Cell and
+macro area came to 2,143,428 um2 at the end of run 18, which is 52.2% of the core
+(Runs). The outline is larger than the estimate of 2,150 x 1,541 um made before the
+RTL, because the design is twice the estimated cell count (section 1).
+
+10.2 Macro stacks and channels
+------------------------------
 
 The floorplan follows the data flow from the west edge to the east edge, and every
 SRAM's pins face the logic that uses them. The macros block Metal1 to Metal4 and
 Metal5 runs east to west, so no signal crosses a macro row from north to south. The
 macros are therefore placed in back-to-back pairs around interface strips that open
-onto named channels. The regions are listed below.
+onto named channels. The regions are listed below, with positions in die coordinates
+from the south-west corner.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 50 32
+   :widths: 18 46 36
 
    * - Region
      - Contents
      - Place
    * - Ingest stack
      - I0 (R0) over strip A over I1 (MX), then I2 (R0) over strip B over I3 (MX)
-     - north-west, despread pins beside the strips
+     - north-west, x 10 to 607 um, y 1,105 to 1,720 um
    * - West channel
-     - at least 60 um between the ingest stack and C0, C2
+     - 335.5 um between the ingest stack and C0, C2
      - north to south
+   * - Covariance column
+     - C0, C1 (R0) on the north edge over the lane band over C2, C3 (MX)
+     - north-east, x 942 to 2,408 um, y 429 to 1,720 um
    * - Lane band
-     - lanes in a row, pivot unit at the centre
-     - north-east, under C0 and C1 (R0, on the north edge) and over C2 and C3 (MX)
+     - lanes, pivot unit and array control
+     - between the bank rows, 1,017 um high
    * - Centre channel
      - 60 um between C0 and C1 and between C2 and C3
      - clock trunk and the lane band's south exit
@@ -1034,14 +1145,16 @@ onto named channels. The regions are listed below.
      - joins both channels to the stacks below
    * - Vector stack
      - V0 (R0) over the vector strip over V1 (MX)
-     - under the corridor, 60 um west of the weight stack
+     - under the corridor at the west end of the covariance column, x 942 to
+       1,727 um
    * - Weight stack
      - W0 (R0) over the weight strip over W1 (MX)
-     - under the corridor, on the east edge
+     - under the corridor on the east edge, x 1,991 to 2,408 um, 264.5 um east of the
+       vector stack
    * - Table stack
      - P0 (R0) over the table strip over P1 (MX), strip in line with the vector
        strip
-     - west edge, path pins beside it
+     - west edge, x 10 to 247 um, y 126 to 423 um, path pins beside it
    * - Records and pulse builder
      - record intake, pulse builder
      - south-west, between the table and vector stacks
@@ -1051,15 +1164,6 @@ onto named channels. The regions are listed below.
 
 Every bank that the pivot broadcast reads has its pins on the lane band's edge, so
 the broadcast never crosses a macro.
-
-The outline is derived from the cell area. The core area is the standard-cell area,
-including the scan registers, plus the macro area, divided by the utilization of 52%.
-The core is 1.4 times as wide as it is high, and the die adds a 10 um margin on each
-side. At the estimate of 760,000 um2 of cells at three lanes and the 924,700 um2 of
-macros, this gives a core of about 3.24 mm2 (2,130 x 1,521 um) and a die of about
-2,150 x 1,541 um. The outline is recomputed from the first synthesis by the floorplan
-script and will be stated here at RTL freeze. Utilization is measured as cell and
-macro area over core area on the final database.
 
 The stack sizes follow from the macro sizes, with 60 um strips and channels and a
 10 um halo around each macro. They are given below.
@@ -1073,36 +1177,62 @@ The stack sizes follow from the macro sizes, with 60 um strips and channels and 
      - Height
    * - Covariance column
      - 2 x 702.83 + 60 = 1,465.7 um
-     - 2 x 136.97 + lane band
+     - 2 x 136.97 + 1,017.1 (lane band) = 1,291.0 um
    * - Ingest stack
      - 596.5 um
      - 4 x 118.78 + 2 x 60 + 2 x 10 = 615.1 um
-   * - Vector and weight stacks
-     - 784.48 + 60 + 416.64 = 1,261.1 um
-     - 2 x 64.36 + 60 = 188.7 um (vector), 2 x 118.78 + 60 = 297.6 um (weight)
+   * - Vector stack
+     - 784.5 um
+     - 2 x 64.36 + 60 = 188.7 um
+   * - Weight stack
+     - 416.6 um
+     - 2 x 118.78 + 60 = 297.6 um
    * - Table stack
      - 236.8 um
      - 2 x 118.78 + 60 = 297.6 um
 
-The lane band is as tall as the MAC array's cell area needs at the placement density
-of 62% over the column width less two halos, plus two halos. Three lanes, the array
-control and the pivot unit are estimated at 22,500 cells, about 450,000 um2 at the
-estimate's average of 20 um2 a cell, which gives a band of about 520 um. The east
-column (covariance rows and band, corridor and weight stack) is then about 1,150 um
-high, within the core height of 1,521 um. The ingest stack, the west channel and the
-covariance column need 596.5 + 60 + 1,465.7 = 2,122 um of core width, and the
-estimated core width of 2,130 um leaves a west channel of 68 um. A smaller design,
-such as two lanes, gives a narrower core, and the ingest stack then moves to the
-south-west beside the records. Each channel's track count is checked
-against its nets after global routing.
+The core width is the ingest stack, the west channel and the covariance column,
+596.5 + 335.5 + 1,465.7 = 2,397.7 um. The core height holds the covariance column,
+the corridor and the weight stack, 1,291.0 + 60 + 297.6 = 1,648.6 um, and leaves a
+strip of about 61 um under the weight stack for control and the south pins. The lane
+band takes what remains of the core height. At the placement density of 62% over the
+column width less two halos, the MAC array's 1,059,355 um2 of cells would need a band
+of 1,202 um. The band gets 1,017 um, which the array would fill to 73%, so its cells
+are not fenced into the band, and part of the array spreads west and south of the
+column.
 
-The signal pins are placed as follows. The west edge carries 87 pins, the despread
-pins within the height of the ingest stack and the record pins beside the table stack.
-The east edge carries the 47 weight pins within the height of the weight stack. The
-south edge carries 132 pins: ``clk`` within 20 um of the covariance column's centre,
-``rst_n`` within 60 um of it, then the register port, the TAP and scan. The north edge
-carries no signal. Signals route on Metal2 to Metal5, with east and west pins on
-Metal3 and south pins on Metal2.
+The floorplan differs from the first floorplan, drawn before the RTL, in the points
+below.
+
+* The vector stack takes the west end of the covariance column instead of standing
+  60 um west of the weight stack. The gap between the two stacks, which every net
+  from the lane band to the south-east passes, is 264.5 um wide. At 60 um it had
+  offered 175 tracks to 232 nets (First placements, section 4).
+* The ingest stack stays in the north-west corner. The larger die leaves a west
+  channel of 335.5 um, where the estimate left 68 um, so the move to the south-west
+  that a smaller die would have needed does not arise.
+* The despread pins take a window of the west edge under the ingest stack instead of
+  the ingest strips (section 10.3).
+* The die margin is 10 um. Wider margins were tried, and a west margin of 40 um
+  filled with despread nets and overflowed (Routing, sections 3 and 4).
+* The lane band carries no fence, as above.
+
+The track counts of the channels against their nets are given in First placements,
+section 4, for the two-lane placement of run 4. The implemented layout (run 18) ends
+global routing without overflow (Routing, section 4). Utilization is measured as cell
+and macro area over core area on the final database.
+
+10.3 Pins
+---------
+
+The signal pins are placed as follows. The west edge carries 87 pins. The 37 despread
+pins lie in a window from 200 um to 10 um under the ingest stack, beside the despread
+registers and the ingest logic placed there, and the 50 record pins lie beside the
+table strip. The east edge carries the 47 weight pins beside the weight strip. The
+south edge carries 132 pins: ``clk`` within 20 um of the centre channel's axis,
+``rst_n`` within 60 um of it, and the register port, the TAP and scan along the rest
+of the edge. The north edge carries no signal. Signals route on Metal2 to Metal5,
+with east and west pins on Metal3 and south pins on Metal2.
 
 11 Power grid and IR drop
 =========================
@@ -1146,7 +1276,10 @@ checks. The sign-off workload is whichever of the two runs draws more, and the o
 is reported alongside. The limit is the block's whole share, and the chip's grid
 outside the supply pins adds its own drop. Power and drop figures are estimates. Each
 SRAM is represented by its abstract and its Liberty power, and the drop inside a macro
-is not included.
+is not included. The layout flow's own estimate on run 14, with the flow's default
+activity in place of the workload's, gave 25.2 mV on VDD and 18.4 mV on VSS (2.1% and
+1.5% of 1.2 V) (Routing, section 5). The sign-off drop check with the workload's power
+decides.
 
 12 Verification data
 ====================
@@ -1212,19 +1345,36 @@ ready.
 ---------------------
 
 The testbench prints two figures that sign-off checks against the limits. They are
-listed below.
+defined and measured as listed below, in the workload and MBIST runs at 7.14 ns.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 56 20
+   :widths: 20 50 14 16
 
    * - Figure
+     - Definition
      - Measured
      - Limit
    * - ``update_cycles``
-     - the longest update of the workload run, from the acceptance of the last path
-       record to the acceptance of the last weight
-     - 12,000 at three lanes
+     - ``clk`` cycles from the acceptance of an update's last path record, or of the
+       previous update's last weight where that comes later, to the acceptance of its
+       last weight, for the worst update of the run
+     - 15,169
+     - 17,000 at two lanes
    * - ``mbist_cycles``
-     - one MBIST run, from the synchronized request to done
+     - ``clk`` cycles from the falling ``tck`` edge of the Update-DR that writes 1 to
+       MBIST_START to the register read of MBIST_STATUS that first shows done
+     - 5,150
      - under 20,000
+
+``update_cycles`` counts the rising edges of ``clk`` from the edge that accepts the
+record, or the previous weight, to the edge that accepts the last weight.
+``mbist_cycles`` includes the request synchronizer and up to one register read. The
+workload's second record set arrives early and waits for the first update, and that
+wait is not counted. The UPDATE_CYCLES register counts from the last record alone, so
+each test case checks that it equals the plain latency of its last update, which the
+testbench prints beside the figure.
+
+The sign-off limits were written for three lanes and still hold the bound of 12,000
+cycles, which ``update_cycles`` misses. The miss is listed as open in the sign-off
+configuration, with the bound of 17,000 cycles that applies at two lanes.
