@@ -178,3 +178,80 @@ same columns.
      - Both internal resets assert and release through their synchronizers; the ports
        drive the resets directly only in scan mode.
      - Sign-off recovery and removal timing, and the crossings check
+
+3 Review of the changed architecture
+====================================
+
+The architecture changed after the first synthesis (two lanes, floating row
+multipliers and solution, a larger block, a moved vector stack, synchronous reset
+assertion, waiting table writes, an MBIST grant that waits for the weight banks). The
+changed plan was reviewed again against the requirements alone, without the RTL. The
+findings are entered below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR20
+     - The next update's records were taken about 8,300 cycles into an update, so
+       their last record waited for ``mac_done`` and its weights came about 21,800
+       cycles after it, against 17,000.
+     - serious
+     - ``path_ready`` is also 0 while an update runs, so the last record of an update
+       is taken only once the previous update has ended.
+     - ``test=stress`` (records offered early); UPDATE_CYCLES now equals the bench's
+       count exactly
+   * - DR21
+     - The block has 66,610 cells against about 32,000, because every row multiplier
+       and solution element carries an exponent, where the requirements speak of one
+       block exponent per update.
+     - serious
+     - None yet. The exponents in the substitutions are the fix of DR16, and the
+       area is open: it is listed in the README and the sign-off pending list.
+     - Cell count per unit in the run records
+   * - DR22
+     - The only drop estimate, at run 14, was 25.2 mV on VDD, above the 1.6% limit.
+     - serious
+     - The grid is sized against the sign-off drop check with the workload's power.
+     - Sign-off ``ir`` check (run records)
+   * - DR23
+     - A core reset during MBIST was thought to close the macro clock gates before
+       the macro had seen ``BIST_EN`` at 0.
+     - serious
+     - None needed: each port's gate stays open for the cycle after ``BIST_EN``
+       falls, through a register without reset, so the macro sees an idle edge.
+     - ``test=mbist_abort`` with the enable-rule assertion in every macro model
+   * - DR24
+     - A pending AXI response stayed valid for two cycles after ``axi_aresetn`` fell,
+       which the protocol forbids. A table write during a core reset waits without a
+       response.
+     - serious
+     - The AXI ready and valid outputs follow the reset pin itself. The waiting table
+       write is kept, since the write must complete only after the core has
+       performed it (DR18), and the integration notes give the wait.
+     - ``test=resets`` (handshake outputs 0 from the first cycle of the reset; seen
+       to fail with the outputs ungated)
+   * - DR25
+     - The lane band was left without a fence, on an area figure that could not be
+       right.
+     - minor
+     - None: placement and timing close without a fence (run records).
+     - Sign-off slack at both corners in every mode
+   * - DR26
+     - Rewriting MBIST_START with 1 after a finished run seemed to force the TAP's
+       done to 0 for ever.
+     - minor
+     - None needed: only a write that raises the request hides done. The interface
+       now says so.
+     - ``test=tap`` and ``test=mbist_fault``
+   * - DR27
+     - A W1C clear lasted two core cycles, so an event in the second cycle was lost.
+     - minor
+     - The clear acts in its first core cycle only.
+     - Not reached by a bench run: the bench cannot place an event in one core cycle
+       of a register write; shown by reasoning on the sequencer's sticky logic

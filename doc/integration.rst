@@ -90,6 +90,11 @@ alone. A domain leaves reset two of its clock cycles after its pin rises. ``trst
 must be asserted at power-up, because it is the only reset of the scan-mode register.
 Without it the block can power up in scan mode, with its macros disabled.
 
+A pulse-table write through the register port is answered only after the core has
+performed it. It therefore waits while ``rst_n`` holds the core in reset, during MBIST,
+and while an update reads the table (up to about 15,000 core cycles, 107 us). Software
+should load the table before it enables updates, or accept that wait.
+
 ``rst_n`` reaches the reset synchronizer as an asynchronous input, bounded to one core
 period of delay from the pin. ``axi_aresetn`` is timed against ``axi_aclk`` with the
 register port's budget, and ``trst_n`` against ``tck`` with the TAP's budget.

@@ -272,8 +272,11 @@ reserved kind, a path index of 6 or 7, or a finger index above 27 is accepted an
 ignored, and sets STATUS.record_error.
 
 After the record with ``last`` is accepted, ``path_ready`` stays 0 until the pulse
-builder has read the whole set; the next update's records are then taken while the
-current update runs. The set is emptied when an update takes it.
+builder has read the whole set, and it is also 0 while an update runs. The next
+update's records are therefore taken only after the running update has written its
+last weight, so the time from an update's last record to its last weight is never
+lengthened by waiting behind another update. The set is emptied when an update takes
+it.
 
 5 Despreads
 ===========
@@ -302,8 +305,9 @@ Where requests can meet on one resource, the outcome is fixed as below.
 
 The read and write channels are independent. When a read and a write of one
 register complete in the same cycle, the read returns the value before the write.
-A W1C write and a hardware event that sets the same sticky bit in one cycle leave the
-bit set.
+A W1C write and a hardware event that sets the same sticky bit leave the bit set. The
+clear acts in the first core cycle of its register-port cycle only, so an event in
+either core cycle of that register-port cycle is kept.
 
 6.2 Updates and weight banks
 ----------------------------
@@ -435,8 +439,10 @@ The instructions are listed below; every other code selects BYPASS.
 A rising edge of the MBIST request starts a run once no update is running and both
 weight banks have been streamed out (section 6.6). A falling edge aborts a run in
 progress. Done stays 1 while the request stays 1 after
-the run. The TAP's done reads 0 from a write of 1 to MBIST_START until the core's done
-has been seen low, so a second run never shows the first one's flag. Pass, fail and
+the run. A write of 1 to MBIST_START that raises the request makes the TAP's done
+read 0 until the core's done has been seen low, so a second run never shows the first
+one's flag. A write of 1 over a request already at 1 starts nothing and leaves done
+as it is. Pass, fail and
 the macro index are valid when done is 1. The macro indices are: I0 to I3 0 to 3, P0
 4, P1 5, V0 6, V1 7, C0 to C3 8 to 11, W0 12, W1 13. The macro enable rule of the
 SRAM datasheet holds on start, end and abort: ``BIST_EN`` changes only in a cycle with

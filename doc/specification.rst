@@ -230,8 +230,8 @@ update then proceeds in the order below.
    is streamed out while the other bank takes the next update.
 
 ``path_ready`` is 0 from the acceptance of the last record until the pulse builder has
-read its last parameter, so the next update's records are taken while the current
-update runs. ``upd_active`` runs from the update start until the last weight is
+read its last parameter, and while an update runs, so the next update's records are
+taken once the running update has written its last weight. ``upd_active`` runs from the update start until the last weight is
 written, and enables the clock gates of the MAC array, the pivot unit and the pulse
 builder.
 
@@ -727,7 +727,7 @@ The block has three clocks, listed below.
 path between the register file and the core is a timed synchronous path with no
 synchronizer. Core status is sampled directly by the register file, and every status
 level is held for at least two core cycles. A W1C clear reaches the core as a pulse of
-one ``axi_aclk`` cycle (two core cycles). Table-window writes cross with a four-phase
+one ``axi_aclk`` cycle (two core cycles), which acts in its first core cycle only. Table-window writes cross with a four-phase
 handshake, and the AXI write response waits for the core's acknowledge.
 
 ``tck`` is asynchronous to both. The MBIST request level enters the core through a
@@ -885,7 +885,9 @@ clears the scan-mode flop. The scan-mode flop has no other reset, so ``trst_n`` 
 be asserted at power-up before the block is used.
 
 While a domain is in reset, none of its ports accepts a transfer: ``dsp_ready``,
-``path_ready``, ``wgt_valid`` and every AXI ready and valid output are 0. A transfer
+``path_ready``, ``wgt_valid`` and every AXI ready and valid output are 0. The AXI
+ready and valid outputs follow the ``axi_aresetn`` pin itself, so they are 0 from the
+first cycle of its reset, as the protocol requires. A transfer
 offered in the first cycle after a reset ends waits for its ready, and nothing is
 lost.
 

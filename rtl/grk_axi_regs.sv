@@ -6,6 +6,7 @@
 module grk_axi_regs (
   input  logic        axi_aclk,
   input  logic        axi_rst_n,
+  input  logic        axi_aresetn,
 
   input  logic        s_axi_awvalid,
   output logic        s_axi_awready,
@@ -47,6 +48,25 @@ module grk_axi_regs (
   output logic [15:0] tbl_wr_data,
   input  logic        tbl_wr_ack
 );
+
+  // ==========================================================================
+  // Handshake outputs
+  // ==========================================================================
+
+  logic awready_q;
+  logic wready_q;
+  logic bvalid_q;
+  logic arready_q;
+  logic rvalid_q;
+
+  // The synchronized reset reaches the registers two cycles after the pin, so
+  // the handshake outputs also follow the pin, as the protocol requires them
+  // low from the first cycle of reset.
+  assign s_axi_awready = awready_q & axi_aresetn;
+  assign s_axi_wready  = wready_q  & axi_aresetn;
+  assign s_axi_bvalid  = bvalid_q  & axi_aresetn;
+  assign s_axi_arready = arready_q & axi_aresetn;
+  assign s_axi_rvalid  = rvalid_q  & axi_aresetn;
 
   // ==========================================================================
   // Register map
@@ -96,21 +116,21 @@ module grk_axi_regs (
 
   // Ready is registered and low in reset, so it rises one cycle after the
   // previous response has been taken.
-  assign write_done   = s_axi_bvalid & s_axi_bready;
-  assign aw_full_next = aw_full ? ~write_done : (s_axi_awvalid & s_axi_awready);
-  assign w_full_next  = w_full ? ~write_done : (s_axi_wvalid & s_axi_wready);
+  assign write_done   = bvalid_q & s_axi_bready;
+  assign aw_full_next = aw_full ? ~write_done : (s_axi_awvalid & awready_q);
+  assign w_full_next  = w_full ? ~write_done : (s_axi_wvalid & wready_q);
 
   always_ff @(posedge axi_aclk or negedge axi_rst_n) begin
     if (!axi_rst_n) begin
       aw_full       <= 1'b0;
       w_full        <= 1'b0;
-      s_axi_awready <= 1'b0;
-      s_axi_wready  <= 1'b0;
+      awready_q <= 1'b0;
+      wready_q  <= 1'b0;
     end else begin
       aw_full       <= aw_full_next;
       w_full        <= w_full_next;
-      s_axi_awready <= ~aw_full_next;
-      s_axi_wready  <= ~w_full_next;
+      awready_q <= ~aw_full_next;
+      wready_q  <= ~w_full_next;
     end
   end
 
@@ -120,10 +140,10 @@ module grk_axi_regs (
       wdata_q     <= 16'd0;
       wstrb_any_q <= 1'b0;
     end else begin
-      if (s_axi_awvalid && s_axi_awready) begin
+      if (s_axi_awvalid && awready_q) begin
         awaddr_q <= s_axi_awaddr;
       end
-      if (s_axi_wvalid && s_axi_wready) begin
+      if (s_axi_wvalid && wready_q) begin
         wdata_q     <= s_axi_wdata[15:0];
         wstrb_any_q <= (s_axi_wstrb != 4'd0);
       end
@@ -135,7 +155,7 @@ module grk_axi_regs (
   // ==========================================================================
 
   // A write with no byte strobe is taken as a no-op that still answers OKAY.
-  assign write_start       = aw_full & w_full & ~s_axi_bvalid & ~tbl_wr_req;
+  assign write_start       = aw_full & w_full & ~bvalid_q & ~tbl_wr_req;
   assign write_table       = wstrb_any_q & (awaddr_q[11:10] == 2'b10) & (awaddr_q[1:0] == 2'b00);
   assign write_ctrl        = wstrb_any_q & (awaddr_q == ADDR_CTRL);
   assign write_status      = wstrb_any_q & (awaddr_q == ADDR_STATUS);
@@ -197,15 +217,15 @@ module grk_axi_regs (
 
   always_ff @(posedge axi_aclk or negedge axi_rst_n) begin
     if (!axi_rst_n) begin
-      s_axi_bvalid <= 1'b0;
+      bvalid_q <= 1'b0;
       s_axi_bresp  <= RESP_OKAY;
-    end else if (s_axi_bvalid) begin
-      s_axi_bvalid <= ~s_axi_bready;
+    end else if (bvalid_q) begin
+      bvalid_q <= ~s_axi_bready;
     end else if (tbl_wr_req && tbl_wr_ack) begin
-      s_axi_bvalid <= 1'b1;
+      bvalid_q <= 1'b1;
       s_axi_bresp  <= RESP_OKAY;
     end else if (write_start && !write_table) begin
-      s_axi_bvalid <= 1'b1;
+      bvalid_q <= 1'b1;
       s_axi_bresp  <= write_error ? RESP_SLVERR : RESP_OKAY;
     end
   end
@@ -214,18 +234,18 @@ module grk_axi_regs (
   // Read address
   // ==========================================================================
 
-  assign read_done    = s_axi_rvalid & s_axi_rready;
-  assign ar_full_next = ar_full ? ~read_done : (s_axi_arvalid & s_axi_arready);
+  assign read_done    = rvalid_q & s_axi_rready;
+  assign ar_full_next = ar_full ? ~read_done : (s_axi_arvalid & arready_q);
 
   always_ff @(posedge axi_aclk or negedge axi_rst_n) begin
     if (!axi_rst_n) begin
       ar_full       <= 1'b0;
-      s_axi_arready <= 1'b0;
+      arready_q <= 1'b0;
       araddr_q      <= 12'd0;
     end else begin
       ar_full       <= ar_full_next;
-      s_axi_arready <= ~ar_full_next;
-      if (s_axi_arvalid && s_axi_arready) begin
+      arready_q <= ~ar_full_next;
+      if (s_axi_arvalid && arready_q) begin
         araddr_q <= s_axi_araddr;
       end
     end
@@ -253,17 +273,17 @@ module grk_axi_regs (
 
   // A read completing with a write to the same register returns the value
   // from before the write.
-  assign read_start = ar_full & ~s_axi_rvalid;
+  assign read_start = ar_full & ~rvalid_q;
 
   always_ff @(posedge axi_aclk or negedge axi_rst_n) begin
     if (!axi_rst_n) begin
-      s_axi_rvalid <= 1'b0;
+      rvalid_q <= 1'b0;
       s_axi_rdata  <= 32'd0;
       s_axi_rresp  <= RESP_OKAY;
-    end else if (s_axi_rvalid) begin
-      s_axi_rvalid <= ~s_axi_rready;
+    end else if (rvalid_q) begin
+      rvalid_q <= ~s_axi_rready;
     end else if (read_start) begin
-      s_axi_rvalid <= 1'b1;
+      rvalid_q <= 1'b1;
       s_axi_rdata  <= read_value;
       s_axi_rresp  <= read_error ? RESP_SLVERR : RESP_OKAY;
     end

@@ -12,6 +12,7 @@ module grk_records (
   output logic                        path_ready,
   input  logic [47:0]                 path_data,
   input  logic                        ports_hold,
+  input  logic                        upd_active,
 
   output logic                        params_pending,
   input  logic                        upd_start,
@@ -96,7 +97,9 @@ module grk_records (
   // Record port
   // ==========================================================================
 
-  assign path_ready = ready_q & ~ports_hold;
+  // Records wait while an update runs, so that an update's last record is
+  // never accepted long before the update can start.
+  assign path_ready = ready_q & ~ports_hold & ~upd_active;
   assign accept     = path_valid & path_ready;
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -42,6 +42,7 @@ module grk_seq (
 
   logic                    eligible;
   logic [4:0]              sticky_set;
+  logic [4:0]              sticky_clear_q;
   logic [TIMERS-1:0]       timer_valid;
   logic [TIMERS-1:0][15:0] timer_count;
   logic [TIMERS-1:0]       timer_valid_next;
@@ -97,12 +98,16 @@ module grk_seq (
 
   assign sticky_set = {history_short, despread_error, record_error, params_drop, clamp_event};
 
-  // A new event wins over a clear in the same cycle.
+  // A clear lasts two core cycles, one register-port cycle, and acts in its
+  // first only, so that an event in its second cycle is kept. A new event wins
+  // over a clear in the same cycle.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      sticky_status <= 5'd0;
+      sticky_clear_q <= 5'd0;
+      sticky_status  <= 5'd0;
     end else begin
-      sticky_status <= sticky_set | (sticky_status & ~sticky_clear);
+      sticky_clear_q <= sticky_clear;
+      sticky_status  <= sticky_set | (sticky_status & ~(sticky_clear & ~sticky_clear_q));
     end
   end
 

@@ -209,6 +209,7 @@ module grk_top
     .path_ready           (path_ready),
     .path_data            (path_data),
     .ports_hold           (ports_hold),
+    .upd_active           (upd_active),
     .params_pending       (params_pending),
     .upd_start            (upd_start),
     .params_drop          (params_drop),
@@ -374,6 +375,7 @@ module grk_top
   grk_axi_regs u_axi_regs (
     .axi_aclk        (axi_aclk),
     .axi_rst_n       (axi_rst_n),
+    .axi_aresetn     (axi_aresetn),
     .s_axi_awvalid   (s_axi_awvalid),
     .s_axi_awready   (s_axi_awready),
     .s_axi_awaddr    (s_axi_awaddr),
