@@ -342,6 +342,13 @@ module grk_mbist (
     end
   end
 
-  assign mbist_done = finished & request;
+  // Done leaves from a register, since the TAP synchronizes it into tck.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mbist_done <= 1'b0;
+    end else begin
+      mbist_done <= finished & request;
+    end
+  end
 
 endmodule

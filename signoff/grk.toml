@@ -57,6 +57,53 @@ name  = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 model = ["tb/grk_tb_pkg.sv", "tb/models/grk_tb_sram_core.sv", "tb/models/RM_IHPSG13_1P_256x32_c2_bm_bist.sv"]
 
 # ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+
+# In scan mode the reset synchronizers are bypassed, and the tester changes
+# rst_n only while the clocks are stopped.
+[[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+modes  = ["shift", "capture"]
+reason = "scan mode drives the core reset from the pin, changed only with the clocks stopped"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+modes  = ["func", "mbist"]
+reason = "core reset pin, asserted and released through the two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_tap.mbist_request"]
+reason = "MBIST request level from the TAP, two flops in the core"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_mbist.mbist_done"]
+reason = "MBIST done level from the core, two flops in the TAP"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_mbist.mbist_failed", "u_mbist.mbist_index", "u_mbist.mbist_pass"]
+reason = "MBIST result held while done is high, captured by the TAP only with the synchronized done"
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches between clock domains and clock-gate branches on the scan chains"
+
+[[allow]]
+what   = "unread_input"
+names  = ["path_data[24]", "path_data[25]", "path_data[26]", "path_data[27]", "s_axi_wdata[16]", "s_axi_wdata[17]", "s_axi_wdata[18]", "s_axi_wdata[19]", "s_axi_wdata[20]", "s_axi_wdata[21]", "s_axi_wdata[22]", "s_axi_wdata[23]", "s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]"]
+reason = "reserved bits of the path record, and register bits above 15, which no register implements"
+
+# ----------------------------------------------------------------------------
 # Test logic added after synthesis
 # ----------------------------------------------------------------------------
 
