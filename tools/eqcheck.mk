@@ -31,7 +31,7 @@ define eq_prove
 	exit $$status
 endef
 
-.PHONY: eqcheck
+.PHONY: equivalence
 
 # ============================================================================
 # Equivalence
@@ -43,7 +43,7 @@ endef
 # register by register, since repair changes only logic between registers.
 # Proved in one step, the repaired logic left the search without an answer
 # after 20 minutes.
-eqcheck:
+equivalence:
 	@test -f $(EQ_STITCHED_ODB) || { echo "eqcheck: $(EQ_STITCHED_ODB) is missing, run make place first"; exit 1; }
 	@test -f $(EQ_PLACED_ODB) || { echo "eqcheck: $(EQ_PLACED_ODB) is missing, run make place first"; exit 1; }
 	@test $(EQ_STITCHED_ODB) -nt $(NETLIST) || { echo "eqcheck: $(EQ_STITCHED_ODB) is older than $(NETLIST)"; exit 1; }
