@@ -78,3 +78,12 @@ export GPL_TIMING_DRIVEN = 0
 
 # Hold into the SRAMs needs margin at the fast corner.
 export HOLD_SLACK_MARGIN = 0.1
+
+# ============================================================================
+# Clock tree and routing
+# ============================================================================
+
+# Each stage after placement keeps its settings in a file of its own, so that
+# a change there redoes only that stage and those after it.
+include $(FLOW_DIR)/config_cts.mk
+include $(FLOW_DIR)/config_route.mk

@@ -54,7 +54,7 @@ proc window {edge span} {
   return [format "%s:%.2f-%.2f" $edge [lindex $span 0] [lindex $span 1]]
 }
 
-set ingest_strips [strips RM_IHPSG13_1P_256x48_c2_bm_bist]
+set ingest_boxes  [macro_boxes RM_IHPSG13_1P_256x48_c2_bm_bist]
 set table_strip   [lindex [strips RM_IHPSG13_1P_256x16_c2_bm_bist] 0]
 set weight_strip  [lindex [strips RM_IHPSG13_1P_256x32_c2_bm_bist] 0]
 
@@ -80,15 +80,13 @@ set south_span [list $south_start [expr {double([$die xMax]) / $dbu}]]
 # Constraints
 # ============================================================================
 
-# West: despreads split over the two ingest strips, path records at the
-# table strip beside the pulse builder. Pins behind a macro's back would have
-# only the edge margin to reach the logic.
-set despread [port_names dsp_*]
-set half     [expr {[llength $despread] / 2}]
-set_io_pin_constraint -pin_names [lrange $despread 0 [expr {$half - 1}]] \
-  -region [window left [lindex $ingest_strips 1]]
-set_io_pin_constraint -pin_names [lrange $despread $half end] \
-  -region [window left [lindex $ingest_strips 0]]
+# West: despreads under the ingest stack, path records at the table strip
+# beside the pulse builder. The despread registers are placed with the
+# ingest logic under the stack; from pins in the ingest strips every
+# despread net ran down the edge margin behind the stack and overflowed it.
+set ingest_bottom [lindex $ingest_boxes 0 1]
+set despread_span [list [expr {$ingest_bottom - 200.0}] [expr {$ingest_bottom - 10.0}]]
+set_io_pin_constraint -pin_names [port_names dsp_*] -region [window left $despread_span]
 set_io_pin_constraint -pin_names [port_names path_*] -region [window left $table_strip]
 
 # East: weights at the weight strip

@@ -8,10 +8,14 @@ Runs
 ====
 
 The layout runs that decided something are listed below with the last stage
-they reached. Slack is taken at the slow corner with ideal clocks and placement
-parasitics. Hold is repaired only after the clock tree, so its placement figure
-is recorded and not judged. Area is the cell and macro area after detailed
-placement. The record "First placements" gives causes and fixes.
+they reached. At placement, slack is taken at the slow corner with ideal
+clocks and placement parasitics; hold is repaired only after the clock tree,
+so its placement figure is recorded and not judged. After the clock tree,
+slack includes the tree and placement parasitics; after routing, extracted
+parasitics at both corners, after the ECO stage. Overflow is that of global routing at the end of
+its stage, in tracks. Area is the cell and macro area of the last stage. The
+records "First placements", "Clock trees", "Routing" and "ECO stage" give
+causes and fixes.
 
 === ===================================== ========= ======== ========= ======= ========== ===== ==========
 Run Design and settings                   Stage     WNS (ns) TNS (ns)  Hold    Overflow   DRC   Area (um2)
@@ -22,4 +26,31 @@ Run Design and settings                   Stage     WNS (ns) TNS (ns)  Hold    O
 3   as 2, scan swapped and stitched       placement +0.12    0.00      -0.41   not routed n/a   2 419 975
 4   40052e9, two lanes, scan, growth      placement +0.42    0.00      -0.42   not routed n/a   2 241 164
     allowance, new stack positions
+5   as 4, first clock trees, spacing      cts       -0.03    -0.03     +0.10   not routed n/a   2 271 777
+    151 um; clock report fails
+6   as 4, tree trials t1 to t6            cts       n/a      n/a       n/a     not routed n/a   n/a
+7   as 4, gate copies, spacing 1,500 um,  cts       +0.23    0.00      +0.10   not routed n/a   2 265 599
+    register port tree delayed
+8   as 7, route shares 0.65 0.50 0.15     route     n/a      n/a       n/a     410        0     2 266 219
+9   as 7, shares 0.30 0.15 0.10 0.10      route     n/a      n/a       n/a     1          0     2 266 219
+10  as 9, edge margins closed             global    n/a      n/a       n/a     195        n/a   n/a
+11  as 7, shares 0.25 0.15 0.05 0.10      route     n/a      n/a       n/a     1          0     n/a
+12  as 11, Metal2 share 0.15              route     n/a      n/a       n/a     4          0     n/a
+13  as 11, die margin 20 um               GDS       +0.529   0.00      +0.020  0          0     2 260 754
+14  c0b947b, settings of 13               GDS       +0.393   0.00      +0.040  0          0     2 134 296
+15  as 14, ECO test at 6.50 ns period     eco       -0.083   n/a       +0.080  n/a        0     n/a
+16  as 14, scan-input port buffers        GDS       +0.368   0.00      +0.030  5          0     2 141 283
+17  as 16, west margin 40 um, others 10   GDS       +0.417   0.00      +0.019  36         0     n/a
+18  as 16, margins 10 um, despread pins   GDS       +0.312   0.00      +0.046  0          0     2 143 428
+    under the ingest stack
+19  as 18, nets renamed apart from        GDS       +0.312   0.00      +0.046  0          0     2 143 428
+    instances
+20  97b35bb, settings of 19, clock        GDS       +0.286   0.00      +0.076  1          0     n/a
+    report on the routed database
+21  as 20, finer register port            GDS       +0.146   0.00      +0.082  2          0     2 143 767
+    delay steps
+22  as 21, tck port split, setup margin   GDS       +0.413   0.00      +0.070  1          0     2 142 143
+    0.4 ns, design repair in the ECO
+23  29d9a01, as 22, slew and capacitance  GDS       +0.415   0.00      +0.069  0          0     2 148 550
+    margins of 20%
 === ===================================== ========= ======== ========= ======= ========== ===== ==========

@@ -1,0 +1,67 @@
+#!/usr/bin/env bash
+# ----------------------------------------------------------------------------
+# ci.sh
+# Checks run on every landing
+# ----------------------------------------------------------------------------
+set -uo pipefail
+
+cd "$(dirname "$0")/.."
+
+LOGS=build/ci
+PLACED_DEF=${PLACED_DEF:-build/flow/orfs/results/ihp-sg13g2/grk/base/3_place.def}
+SIGNOFF_ONLY=${SIGNOFF_ONLY:-lock,design,bench,mutants}
+
+rm -rf "$LOGS"
+mkdir -p "$LOGS"
+
+passed=0
+failed=0
+
+record() {
+  local name=$1
+  local status=$2
+  if [ "$status" -eq 0 ]; then
+    passed=$((passed + 1))
+    echo "PASS  $name"
+  else
+    failed=$((failed + 1))
+    echo "FAIL  $name (log: $LOGS/$name.log)"
+    tail -n 25 "$LOGS/$name.log"
+  fi
+}
+
+# ============================================================================
+# Bench and layout through placement, side by side
+# ============================================================================
+
+signoff run signoff/grk.toml --only "$SIGNOFF_ONLY" > "$LOGS/signoff.log" 2>&1 &
+bench_pid=$!
+
+make place FLOW_THREADS=8 > "$LOGS/place.log" 2>&1
+record place $?
+
+# ============================================================================
+# Checks on the placed design
+# ============================================================================
+
+make equivalence > "$LOGS/equivalence.log" 2>&1 &
+equivalence_pid=$!
+
+python3 scripts/check_floorplan.py "$PLACED_DEF" --settings flow/config.mk > "$LOGS/floorplan.log" 2>&1
+record floorplan $?
+
+wait "$bench_pid"
+record signoff $?
+
+signoff run signoff/grk.toml --early "$PLACED_DEF" > "$LOGS/early.log" 2>&1
+record early $?
+
+wait "$equivalence_pid"
+record equivalence $?
+
+for name in signoff early; do
+  grep -E "^SIGNOFF " "$LOGS/$name.log" | sed "s/^/$name: /"
+done
+
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
