@@ -8,11 +8,47 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := all
 
 include tools/flow.mk
+include tools/eqcheck.mk
+include tools/sim.mk
+
+FINAL_DEF := build/grk/final/grk.def
+FINAL_ODB := $(ORFS_RESULTS)/6_final.odb
 
 # ============================================================================
 # Targets
 # ============================================================================
 
-.PHONY: all
+.PHONY: all ci cases checks signoff picture
 
 all: gds handoff
+
+# Checks of every landing
+ci:
+	bash scripts/ci.sh
+
+# Test cases from the reference model, and the model's own check
+cases:
+	$(PYTHON) model/gen_cases.py
+	$(PYTHON) model/grk_model.py --check
+
+# The project's own checks of the final layout
+checks: gds
+	$(MAKE) scan-sim SIM_ODB=$(FINAL_ODB)
+	$(MAKE) reset-sim
+	$(PYTHON) scripts/check_floorplan.py $(FINAL_DEF) --settings flow/config.mk
+	$(PYTHON) scripts/scan_wirelength.py $(FINAL_DEF)
+
+# Everything from a clean checkout, then the sign-off command and the checks.
+# A check that fails is reported and the others still run.
+signoff: gds handoff
+	status=0; \
+	signoff run signoff/grk.toml || status=1; \
+	$(MAKE) -k checks || status=1; \
+	exit $$status
+
+# Small picture of the final layout for the README
+# Drawn at full width, where the viewer still shows standard cells, then
+# scaled down.
+picture: final
+	mkdir -p doc/images
+	convert $(ORFS_REPORTS)/6_final.png -resize 640x -colors 64 doc/images/grk_layout.png

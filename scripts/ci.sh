@@ -9,7 +9,7 @@ cd "$(dirname "$0")/.."
 
 LOGS=build/ci
 PLACED_DEF=${PLACED_DEF:-build/flow/orfs/results/ihp-sg13g2/grk/base/3_place.def}
-SIGNOFF_ONLY=${SIGNOFF_ONLY:-lock,design,bench,mutants}
+SIGNOFF_ONLY=${SIGNOFF_ONLY:-lock,design,bench,coverage,mutants}
 
 rm -rf "$LOGS"
 mkdir -p "$LOGS"
@@ -34,7 +34,7 @@ record() {
 # Bench and layout through placement, side by side
 # ============================================================================
 
-signoff run signoff/grk.toml --only "$SIGNOFF_ONLY" > "$LOGS/signoff.log" 2>&1 &
+signoff run signoff/grk.toml --only "$SIGNOFF_ONLY" -j 7 > "$LOGS/signoff.log" 2>&1 &
 bench_pid=$!
 
 make place FLOW_THREADS=8 > "$LOGS/place.log" 2>&1
