@@ -783,9 +783,14 @@ gives the clocks of each mode and the signals that each holds by case analysis.
      - scan mode 0; ``scan_en`` and ``scan_in`` 0; functional ``MEN`` of every macro
        port 0
 
-In ``capture`` the scan inputs and outputs have a multicycle path of five core periods
-for setup and four for hold, because they change and are strobed only at the shift
-rate.
+In ``capture`` the scan outputs have a multicycle path of five core periods for setup
+and four for hold. The proof is in the test procedure. ``scan_out`` is the last
+register of its chain gated by scan mode, and that register changes in capture only
+at the capture edge. The tester strobes ``scan_out`` only during shift, at the end of
+a 40 ns shift cycle, so the first strobe after a capture edge comes at least 40 ns
+(5.6 core periods) after it, and the next capture edge, which could change it again,
+comes only after the whole chain has been shifted. No bench run asserts this; the
+scan-shift simulation covers shift alone.
 
 6.3 Port budgets
 ----------------

@@ -104,6 +104,14 @@ names  = ["path_data[24]", "path_data[25]", "path_data[26]", "path_data[27]", "s
 reason = "reserved bits of the path record, and register bits above 15, which no register implements"
 
 # ----------------------------------------------------------------------------
+# Registers that synthesis re-encodes
+# ----------------------------------------------------------------------------
+
+[[retimed]]
+registers = ["u_ingest.*"]
+reason    = "synthesis re-encodes the ingest's averaging state and merges its equal bank address registers; the equivalence proof of the placed netlist pairs them"
+
+# ----------------------------------------------------------------------------
 # Test logic added after synthesis
 # ----------------------------------------------------------------------------
 
