@@ -24,6 +24,7 @@ SUPPLY_BAND = 60.0
 SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 PHYSICAL_CELLS = re.compile(r"^sg13g2_(fill|decap|antennanp)")
 BUFFERS = re.compile(r"^sg13g2_(buf|dlygate|inv)")
+GATE_COPY = re.compile(r"_copy\d+$")
 CLOCK_BUFFERS = re.compile(r"^sg13g2_(buf|inv|clkbuf|clkinv)_")
 CLOCK_GATES = re.compile(r"^sg13g2_s?lgcp")
 # Repair resizes scan registers and gates, so cells are matched by family.
@@ -271,12 +272,18 @@ class Netlist:
             net = self.net_of.get((driver[0], "A"))
 
     def branch(self, instance):
-        """Clock gate or port that a register's or a latch's clock comes from."""
+        """Clock gate or port that a register's or a latch's clock comes from.
+
+        Copies that the clock tree step makes of a gate share its enable and
+        its clock, so they count as the gate's own branch.
+        """
         clock = self.net_of.get((instance, "CLK")) or self.net_of.get((instance, "GATE_N"))
         driver = self.source(clock, CLOCK_BUFFERS)
         if driver is None:
             return None
-        return driver[1] if driver[0] == "PIN" else driver[0]
+        if driver[0] == "PIN":
+            return driver[1]
+        return GATE_COPY.sub("", driver[0])
 
     def root(self, instance):
         """Clock port behind a register, through gates and buffers."""
