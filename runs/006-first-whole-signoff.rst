@@ -13,7 +13,7 @@ First whole sign-off run
 The sign-off command ran whole (``signoff run signoff/grk.toml -j 10``) at commit
 3d73cd1 on the layout of run 23 (RTL of commit 29d9a01, two lanes, 67,082 cells),
 over the four modes at the slow, typical and fast corners. Every check but DRC had
-reported after 40 minutes. The DRC decks were still running after 90 minutes when
+reported after 40 minutes. Two DRC decks were still running after 95 minutes when
 this record was written, so the run gave no verdict.
 
 2 Results
@@ -43,9 +43,9 @@ for three lanes; the design has two lanes and takes 15,169 cycles against the
 specification's 17,000 for two lanes. The row stands in ``signoff/pending``.
 
 Of the DRC decks, extra decks 1, 2, 3 and 5 finished with ``Number of DRC errors for
-maximum rule set: 0``, and the front-end and well decks finished with no marker in
-their result databases. Extra decks 0 and 4, started at once and run on one core
-each, and the back-end deck had not finished after 90 minutes. The router's own
+maximum rule set: 0``, and the front-end, back-end and well decks finished with no
+marker in their result databases. Extra decks 0 and 4, started at once and run on
+one core each, had not finished after 95 minutes. The router's own
 check (``routing``) found no violation.
 
 3 Figures
