@@ -154,6 +154,17 @@ module grk_mac_array
   logic [27:0]             solution_valid_q;
   logic signed [5:0]       run_exponent_q;
 
+  // Row views padded to 32 rows, so that a row index past 27 reads 0 in
+  // simulation and netlist alike.
+  logic [31:0][37:0]       solution_all;
+  logic [31:0]             solution_valid_all;
+  logic [1:0][31:0]        present_all;
+
+  assign solution_all       = (32 * 38)'(solution_q);
+  assign solution_valid_all = 32'(solution_valid_q);
+  assign present_all[0]     = 32'(present_q[0]);
+  assign present_all[1]     = 32'(present_q[1]);
+
   logic [3:0]              load_group_q;
   logic [1:0]              load_lane_q;
   logic [3:0]              fired_group_q;
@@ -272,6 +283,14 @@ module grk_mac_array
   logic                    common_empty;
   logic [3:0]              corner_shift;
 
+  // Lane views padded to four lanes, so that an index past the last lane
+  // reads 0 in simulation and netlist alike.
+  logic [3:0][4:0]         lane_row_all;
+  logic [3:0]              lane_in_range_all;
+
+  assign lane_row_all      = (4 * 5)'(lane_row);
+  assign lane_in_range_all = 4'(lane_in_range);
+
   assign step_next = step_q + 5'd1;
 
   always_comb begin
@@ -289,8 +308,8 @@ module grk_mac_array
   assign group_last     = (base_q + 7'(LANES) - 7'sd1 > 7'sd27) ? 5'd27 : 5'(base_q + 7'(LANES) - 7'sd1);
   assign noise_last     = (noise_row_q == 5'd27) && (noise_column_q == 5'd27);
   assign common_empty   = back_q ? (base_q == 7'sd27) : (base_q == 7'sd0);
-  assign solution_ready = solution_valid_q[index_q];
-  assign serial_term    = (32'(lane_q) + 1 < LANES) && lane_in_range[lane_q + 2'd1];
+  assign solution_ready = solution_valid_all[index_q];
+  assign serial_term    = (32'(lane_q) + 1 < LANES) && lane_in_range_all[lane_q + 2'd1];
 
   always_comb begin
     issue = '0;
@@ -374,19 +393,19 @@ module grk_mac_array
       end
       STATE_SERIAL: begin
         if (term_q) begin
-          issue.valid = solution_valid_q[lane_row[lane_q]];
+          issue.valid = solution_valid_all[lane_row_all[lane_q]];
           issue.kind  = KIND_SOLUTION;
-          issue.index = lane_row[lane_q];
+          issue.index = lane_row_all[lane_q];
           for (int lane = 0; lane < LANES; lane++) begin
             issue.operate[lane] = (32'(lane) > 32'(lane_q)) && lane_in_range[lane];
             if (back_q) begin
               issue.normalize[lane] = lane_row[lane] == 5'd0;
-              issue.bank[lane]      = entry_bank(lane_row[lane_q], lane_row[lane]);
-              issue.address[lane]   = entry_address(carrier_q, lane_row[lane_q], lane_row[lane]);
+              issue.bank[lane]      = entry_bank(lane_row_all[lane_q], lane_row[lane]);
+              issue.address[lane]   = entry_address(carrier_q, lane_row_all[lane_q], lane_row[lane]);
             end else begin
-              issue.normalize[lane] = lane_row[lane_q] == 5'd0;
-              issue.bank[lane]      = entry_bank(lane_row[lane], lane_row[lane_q]);
-              issue.address[lane]   = entry_address(carrier_q, lane_row[lane], lane_row[lane_q]);
+              issue.normalize[lane] = lane_row_all[lane_q] == 5'd0;
+              issue.bank[lane]      = entry_bank(lane_row[lane], lane_row_all[lane_q]);
+              issue.address[lane]   = entry_address(carrier_q, lane_row[lane], lane_row_all[lane_q]);
             end
           end
         end else begin
@@ -395,7 +414,7 @@ module grk_mac_array
           issue.group_start   = common_empty && (lane_q == 2'd0);
           issue.flush[lane_q] = 1'b1;
           issue.finish        = 1'b1;
-          issue.finish_row    = lane_row[lane_q];
+          issue.finish_row    = lane_row_all[lane_q];
         end
       end
       default: begin
@@ -570,7 +589,7 @@ module grk_mac_array
         end
         STATE_SERIAL: begin
           if (term_q) begin
-            if (solution_valid_q[lane_row[lane_q]]) begin
+            if (solution_valid_all[lane_row_all[lane_q]]) begin
               term_q <= 1'b0;
               lane_q <= lane_q + 2'd1;
             end
@@ -844,7 +863,7 @@ module grk_mac_array
     if (resp_valid && resp_ready) begin
       hold_bank_q    <= resp_finger[1:0];
       hold_address_q <= response_address(resp_carrier, resp_finger);
-      hold_data_q    <= present_q[resp_carrier][resp_finger] ? resp_data : 32'd0;
+      hold_data_q    <= present_all[resp_carrier][resp_finger] ? resp_data : 32'd0;
     end
   end
 
@@ -884,7 +903,7 @@ module grk_mac_array
     end else begin
       pivot_in_valid   = lane_write.valid && lane_write.pivot;
       pivot_in_value   = lane_write_data[0][15:0];
-      pivot_in_present = present_q[lane_write.carrier][lane_write.row[0]];
+      pivot_in_present = present_all[lane_write.carrier][lane_write.row[0]];
       pivot_in_tag     = {lane_write.carrier, lane_write.row[0]};
     end
   end
@@ -921,7 +940,7 @@ module grk_mac_array
         largest_q <= '0;
       end else if (lane_write.valid && lane_write.kind == KIND_NOISE
                    && lane_write.row[0] == lane_write.index
-                   && present_q[lane_write.carrier][lane_write.row[0]]
+                   && present_all[lane_write.carrier][lane_write.row[0]]
                    && !lane_write_data[0][15]
                    && lane_write_data[0][14:0] > largest_q[lane_write.carrier]) begin
         largest_q[lane_write.carrier] <= lane_write_data[0][14:0];
@@ -1022,7 +1041,7 @@ module grk_mac_array
   assign scale_fire     = scale_held_q && recip_taken_q;
   assign load_issue     = (state_q == STATE_FETCH || state_q == STATE_GROUP)
                        && load_row <= 7'd27 && load_group_q <= issued_group_q + 4'd1
-                       && solution_valid_q[5'(load_row)] && (!scale_held_q || scale_fire);
+                       && solution_valid_all[5'(load_row)] && (!scale_held_q || scale_fire);
   assign fired_first    = 7'(step_next) + 7'(fired_group_q) * 7'(LANES);
   assign fired_size     = (7'd28 - fired_first < 7'(LANES)) ? 7'd28 - fired_first : 7'(LANES);
   assign fire_completes = scale_fire && 7'(fired_lane_q) + 7'd1 == fired_size;
@@ -1094,7 +1113,7 @@ module grk_mac_array
     end
   end
 
-  assign solution_word = solution_q[solution_address];
+  assign solution_word = solution_all[solution_address];
   assign fetch_data    = element_q[3];
 
   always_ff @(posedge solve_clk) begin
@@ -1159,7 +1178,7 @@ module grk_mac_array
   // Column elements skip the first three stages, which only the vector
   // reads need, so that the pivot loop stays short.
   assign source          = (issue.valid && issue.kind == KIND_COLUMN) ? issue : element_q[2];
-  assign source_word     = solution_q[source.index];
+  assign source_word     = solution_all[source.index];
   assign source_base     = source.group_start ? (back_q ? -6'sd32 : 6'sd0) : run_exponent_q;
   assign source_exponent = source_word[37:32];
   assign source_top      = (source_exponent > source_base) ? source_exponent : source_base;
@@ -1210,6 +1229,14 @@ module grk_mac_array
   logic [LANES-1:0][37:0]      lane_total_re;
   logic [LANES-1:0][37:0]      lane_total_im;
   logic [LANES-1:0][5:0]       lane_total_exponent;
+
+  logic [3:0][37:0]            lane_total_re_all;
+  logic [3:0][37:0]            lane_total_im_all;
+  logic [3:0][5:0]             lane_total_exponent_all;
+
+  assign lane_total_re_all       = (4 * 38)'(lane_total_re);
+  assign lane_total_im_all       = (4 * 38)'(lane_total_im);
+  assign lane_total_exponent_all = (4 * 6)'(lane_total_exponent);
 
   // A pass begins in the last cycle of the previous one, so the cleared
   // accumulators take the start exponent of the pass that follows.
@@ -1295,9 +1322,9 @@ module grk_mac_array
     .finish_valid    (flush_row.valid && flush_row.kind == KIND_FLUSH),
     .finish_back     (back_q),
     .finish_row      (flush_row.finish_row),
-    .total_re        (lane_total_re[flush_lane_q]),
-    .total_im        (lane_total_im[flush_lane_q]),
-    .total_exponent  (lane_total_exponent[flush_lane_q]),
+    .total_re        (lane_total_re_all[flush_lane_q]),
+    .total_im        (lane_total_im_all[flush_lane_q]),
+    .total_exponent  (lane_total_exponent_all[flush_lane_q]),
     .response        (b_rdata[response_bank_q]),
     .row_mantissa    (recip_word[14:0]),
     .row_shift       (recip_word[18:15]),
