@@ -6,7 +6,6 @@
 set block        [ord::get_db_block]
 set db           [ord::get_db]
 set chain_count  8
-set band_height  [expr {40 * [$block getDbUnitsPerMicron]}]
 set latch_master [$db findMaster sg13g2_dllrq_1]
 set and_master   [$db findMaster sg13g2_and2_1]
 set tie_master   [$db findMaster sg13g2_tiehi]
@@ -160,62 +159,30 @@ foreach inst $registers {
 # Placement order
 # ============================================================================
 
-# Each branch is walked in bands of 40 um, alternately west to east and east
-# to west. Branches follow each other nearest first, so that a chain changes
-# branch, and needs a lockup latch, as seldom as possible.
-proc ::scan_serpentine {insts band_height} {
-    set keyed {}
+# flow/scan_order.py walks each clock branch from register to nearest
+# register and shortens the walk by 2-opt. Branches follow each other nearest
+# first, so that a chain changes branch, and needs a lockup latch, seldom.
+set units         [$block getDbUnitsPerMicron]
+set register_file [file join $::env(RESULTS_DIR) scan_registers.txt]
+set order_file    [file join $::env(RESULTS_DIR) scan_order.txt]
+set file [open $register_file w]
+dict for {branch insts} $branches {
     foreach inst $insts {
         lassign [$inst getLocation] x y
-        set band [expr {$y / $band_height}]
-        set along [expr {$band % 2 ? -$x : $x}]
-        lappend keyed [list $band $along $inst]
+        puts $file "[$inst getName] $branch [expr {double($x) / $units}] [expr {double($y) / $units}]"
     }
-    lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $entry 2 }
 }
-
-proc ::scan_distance {a b} {
-    lassign [$a getLocation] ax ay
-    lassign [$b getLocation] bx by
-    expr {abs($ax - $bx) + abs($ay - $by)}
-}
-
-set walks {}
-dict for {branch insts} $branches {
-    dict set walks $branch [::scan_serpentine $insts $band_height]
-}
+close $file
+puts [exec python3 [file join [file dirname [info script]] scan_order.py] $register_file $order_file]
 
 set order {}
-set remaining [dict keys $walks]
-set start [lindex [lsort -dictionary $remaining] 0]
-foreach branch $remaining {
-    lassign [[lindex [dict get $walks $branch] 0] getLocation] x y
-    lassign [[lindex [dict get $walks $start] 0] getLocation] sx sy
-    if {$y < $sy} {
-        set start $branch
-    }
+set file [open $order_file]
+foreach name [split [string trim [read $file]] "\n"] {
+    lappend order [$block findInst $name]
 }
-set next $start
-while {[llength $remaining]} {
-    set walk [dict get $walks $next]
-    if {[llength $order]} {
-        set last [lindex $order end]
-        if {[::scan_distance $last [lindex $walk end]] < [::scan_distance $last [lindex $walk 0]]} {
-            set walk [lreverse $walk]
-        }
-    }
-    lappend order {*}$walk
-    set remaining [lsearch -all -inline -not -exact $remaining $next]
-    set best ""
-    foreach branch $remaining {
-        set walk [dict get $walks $branch]
-        set gap [expr {min([::scan_distance [lindex $order end] [lindex $walk 0]],
-                           [::scan_distance [lindex $order end] [lindex $walk end]])}]
-        if {$best eq "" || $gap < $best} {
-            set best $gap
-            set next $branch
-        }
-    }
+close $file
+if {[llength $order] != [llength $registers]} {
+    error "scan_stitch: the order holds [llength $order] of [llength $registers] registers"
 }
 
 # ============================================================================
