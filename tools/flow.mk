@@ -65,7 +65,7 @@ STAGE_INPUTS_floorplan := $(NETLIST) $(SYNTH_DIR)/cells_by_unit.txt $(SDC_FILES)
                           flow/floorplan_size.tcl flow/floorplan_post.tcl flow/scan_swap.tcl \
                           flow/floorplan.tcl flow/rows.tcl flow/pdn.tcl flow/pdn_pins.tcl \
                           flow/tracks.tcl flow/route_layers.tcl
-STAGE_INPUTS_place     := flow/pins.tcl flow/place_post.tcl flow/scan_stitch.tcl flow/scan_chains.tcl \
+STAGE_INPUTS_place     := flow/pins.tcl flow/place_post.tcl flow/scan_stitch.tcl flow/scan_order.py flow/scan_chains.tcl \
                           flow/place_repair.tcl flow/check_place.tcl
 STAGE_INPUTS_cts       := flow/config_cts.mk flow/cts_gates.tcl flow/cts_post.tcl
 STAGE_INPUTS_clocks    := flow/clock_report.tcl

@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------------
 # sim.mk
-# Reset and scan shift simulations with Poppy
+# Reset, scan shift and MBIST simulations with Poppy
 # ----------------------------------------------------------------------------
 
 POPPY       ?= poppy
@@ -21,7 +21,7 @@ SRAM_MODELS := $(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
 RESET_SIM_ARGS ?=
 SCAN_BREAK     ?=
 
-.PHONY: reset-sim scan-sim
+.PHONY: reset-sim scan-sim mbist-sim
 
 # ============================================================================
 # Four-state reset simulation of the RTL
@@ -68,4 +68,41 @@ scan-sim:
 	grep -E "scan-sim|Error|error" $(SIM_DIR)/scan/sim.log | head -40; \
 	grep -q "scan-sim: PASS" $(SIM_DIR)/scan/sim.log || status=1; \
 	echo "scan-sim: exit $$status after $$(( $$(date +%s) - start )) s"; \
+	exit $$status
+
+# ============================================================================
+# MBIST and TAP simulation of the placed netlist
+# ============================================================================
+
+# Runs on a bad input: MBIST_FAULT="INSTANCE ADDRESS BIT [VALUE]" holds one
+# bit of that macro's storage in the kit's SRAM model at VALUE (1 unless
+# given), with the instance named as in the netlist below grk_top (for
+# example u_mac_array.g_bank[2].u_bank.u_macro). MBIST_EXPECT is pass, or
+# the name of the macro that must be reported failing (I0 to W1).
+MBIST_FAULT  ?=
+MBIST_EXPECT ?= pass
+
+MBIST_SIM_ARGS := +mbist_expect=$(MBIST_EXPECT) \
+                  $(if $(strip $(MBIST_FAULT)),'+mbist_fault=$(word 1,$(MBIST_FAULT))' \
+                  +mbist_fault_address=$(word 2,$(MBIST_FAULT)) +mbist_fault_bit=$(word 3,$(MBIST_FAULT)) \
+                  +mbist_fault_value=$(or $(word 4,$(MBIST_FAULT)),1))
+
+# The netlist export also writes a chain definition, which this run ignores.
+mbist-sim:
+	@test -f $(SIM_ODB) || { echo "mbist-sim: $(SIM_ODB) is missing, run make place first"; exit 1; }
+	mkdir -p $(SIM_DIR)/mbist
+	@start=$$(date +%s); \
+	SIM_ODB=$(abspath $(SIM_ODB)) SIM_NETLIST=$(abspath $(SIM_DIR))/mbist/grk_top.v \
+	  SIM_CHAINS=$(abspath $(SIM_DIR))/mbist/grk_scan_chains.def SIM_BREAK= \
+	  GRK_ROOT=$(CURDIR) $(LAYPNR) -exit -threads $(SIM_THREADS) $(CURDIR)/tools/sim_netlist.tcl \
+	  > $(SIM_DIR)/mbist/netlist.log 2>&1 \
+	  || { tail -5 $(SIM_DIR)/mbist/netlist.log; echo "mbist-sim: netlist export failed"; exit 1; }; \
+	printf '%s\n' -DFUNCTIONAL -nospecify $(CELL_MODELS) $(SRAM_MODELS) \
+	  $(SIM_DIR)/mbist/grk_top.v tests/netlist/grk_mbist_tb.sv > $(SIM_DIR)/mbist/files.f; \
+	$(POPPY) sim -f $(SIM_DIR)/mbist/files.f --top grk_mbist_tb --seed $(SIM_SEED) \
+	  --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) --cache $(SIM_DIR)/mbist/cache \
+	  $(MBIST_SIM_ARGS) > $(SIM_DIR)/mbist/sim.log 2>&1; status=$$?; \
+	grep -E "mbist-sim|Error|error" $(SIM_DIR)/mbist/sim.log | head -40; \
+	grep -q "mbist-sim: PASS" $(SIM_DIR)/mbist/sim.log || status=1; \
+	echo "mbist-sim: exit $$status after $$(( $$(date +%s) - start )) s"; \
 	exit $$status
