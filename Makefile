@@ -34,6 +34,7 @@ cases:
 # The project's own checks of the final layout
 checks: gds
 	$(MAKE) scan-sim SIM_ODB=$(FINAL_ODB)
+	$(MAKE) mbist-sim SIM_ODB=$(FINAL_ODB)
 	$(MAKE) reset-sim
 	$(PYTHON) scripts/check_floorplan.py $(FINAL_DEF) --settings flow/config.mk
 	$(PYTHON) scripts/scan_wirelength.py $(FINAL_DEF)
