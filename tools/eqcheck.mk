@@ -67,9 +67,7 @@ equivalence:
 	  --findings $(EQ_DIR)/rtl/in/findings.txt -o $(EQ_DIR)/rtl/in/ref.v -f $(abspath $(RTL_LIST)) \
 	  > $(EQ_DIR)/rtl/ref.log 2>&1
 
-# RTL against the stitched netlist. The reference's x values come from reads
-# past the end of an array in the MAC array, where synthesis may put any
-# value, so the netlist may hold any value there.
+# RTL against the stitched netlist
 	printf '%s\n' \
 	  "input_paths:" \
 	  "  - ['in/ref.v', 'in/ref.v.boxes']" \
@@ -78,7 +76,6 @@ equivalence:
 	  "verilog_design2_top: 'grk_top'" \
 	  "liberty_files: $(EQ_LIBERTY)" \
 	  "mode: replace" \
-	  "golden_x: dont_care" \
 	  "coarse_cells: true" \
 	  "clock: ['clk', 'axi_aclk', 'tck']" \
 	  "control_rule: off" \
