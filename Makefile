@@ -18,7 +18,7 @@ FINAL_ODB := $(ORFS_RESULTS)/6_final.odb
 # Targets
 # ============================================================================
 
-.PHONY: all ci cases checks signoff picture
+.PHONY: all ci cases checks signoff picture mbist-power
 
 all: gds handoff
 
@@ -38,6 +38,14 @@ checks: gds
 	$(MAKE) reset-sim
 	$(PYTHON) scripts/check_floorplan.py $(FINAL_DEF) --settings flow/config.mk
 	$(PYTHON) scripts/scan_wirelength.py $(FINAL_DEF)
+	$(MAKE) mbist-power
+
+# Power and static drop with the MBIST run as the workload, in mode mbist.
+# The sign-off configuration keeps the update workload, which draws more.
+mbist-power: gds
+	mkdir -p build/power
+	{ cat signoff/grk.toml; printf '\n[power]\nworkload = "test=mbist"\nmode     = "mbist"\n'; } > build/power/grk.toml
+	signoff run build/power/grk.toml --only power,ir --out build/signoff/grk_mbist_power
 
 # Everything from a clean checkout, then the sign-off command and the checks.
 # A check that fails is reported and the others still run.

@@ -907,11 +907,13 @@ stitched into eight chains, with one ``scan_en`` for all and ``scan_in[c]`` and
 ``scan_out[c]`` for chain c. The rules are the following.
 
 * The chains are cut from one placement order and differ in length by one register at
-  most. In run 18 the 8,733 registers outside the TAP form five chains of 1,092 and
-  three of 1,091.
+  most. In run 25 the 8,740 registers outside the TAP form four chains of 1,093 and
+  four of 1,092.
 * A clock branch is the clock gate or clock pin that feeds a register. Each branch is
-  walked in bands of 40 um, alternately west to east and east to west, and branches
-  follow each other nearest first, so a chain changes branch as seldom as possible.
+  walked from register to nearest register after global placement, and the walk is
+  shortened by 2-opt. Branches follow each other nearest first, so a chain changes
+  branch as seldom as possible. The mean distance between neighbours in a chain is
+  20.2 um after global placement in run 25.
 * A lockup latch (``sg13g2_dllrq_1``, reset tied inactive) is inserted wherever a
   chain passes from one clock or clock branch to another. It is transparent while the
   launching register's clock is low, so the next register samples a value held
@@ -1084,8 +1086,8 @@ The outline is derived from the synthesized area. Every register is counted at t
 size of the scan register that replaces it, and the standard cells are grown by 10%
 for timing repair, the clock tree and hold buffers. The core then holds that area and
 the macros at 52% utilization, 1.4 times as wide as it is high, and the die adds a
-10 um margin on each side. The derivation for the netlist of run 18, as the
-floorplan reports it, is given below.
+10 um margin on each side. The derivation below is that of the netlist of the
+frozen RTL (commit f6a6d73), as the floorplan of run 25 reports it.
 
 .. list-table::
    :header-rows: 1
@@ -1094,26 +1096,28 @@ floorplan reports it, is given below.
    * - Item
      - Area or size
    * - Standard cells of the netlist
-     - 974,329 um2
-   * - Scan registers in place of 8,783 registers
-     - 127,266 um2
+     - 979,206 um2
+   * - Scan registers in place of 8,790 registers
+     - 127,404 um2
    * - Growth of 10%
-     - 110,159 um2
+     - 110,661 um2
    * - 14 macros
      - 924,676 um2
    * - Design area
-     - 2,136,430 um2
+     - 2,141,946 um2
    * - Core at 52%
-     - 4,108,519 um2
+     - 4,119,127 um2
    * - Core, width sqrt(1.4 x area) on the site grid, height on the row grid
-     - 2,398.08 x 1,712.34 um
+     - 2,401.44 x 1,716.12 um
    * - Die, with a 10 um margin
-     - 2,418.08 x 1,732.34 um
+     - 2,421.44 x 1,736.12 um
 
-The core area of 4.106 mm2 gives a utilization of 46.2% as synthesized. Cell and
-macro area came to 2,143,428 um2 at the end of run 18, which is 52.2% of the core
-(Runs). The outline is larger than the estimate of 2,150 x 1,541 um made before the
-RTL, because the design is twice the estimated cell count (section 1).
+The rows start on the site and row grid inside the margin, so the core holds
+4.111 mm2, and the netlist fills 46.3% of it as synthesized. Cell and macro area came
+to 2,152,480 um2 on the final database of run 25, which is 52.4% of the core, and the
+die is 1.395 times as wide as it is high (Runs). The outline is larger than the
+estimate of 2,150 x 1,541 um made before the RTL, because the design is twice the
+estimated cell count (section 1).
 
 10.2 Macro stacks and channels
 ------------------------------
