@@ -1177,7 +1177,15 @@ module grk_mac_array
 
   // Column elements skip the first three stages, which only the vector
   // reads need, so that the pivot loop stays short.
-  assign source          = (issue.valid && issue.kind == KIND_COLUMN) ? issue : element_q[2];
+  always_comb begin
+    if (issue.valid && issue.kind == KIND_COLUMN) begin
+      source = issue;
+    end else if (element_q[2].kind == KIND_COLUMN) begin
+      source = '0;
+    end else begin
+      source = element_q[2];
+    end
+  end
   assign source_word     = solution_all[source.index];
   assign source_base     = source.group_start ? (back_q ? -6'sd32 : 6'sd0) : run_exponent_q;
   assign source_exponent = source_word[37:32];
