@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------------
 # sim.mk
-# Reset, scan shift and MBIST simulations with Poppy
+# Reset, scan shift, MBIST and pivot loop simulations with Poppy
 # ----------------------------------------------------------------------------
 
 POPPY       ?= poppy
@@ -21,7 +21,7 @@ SRAM_MODELS := $(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
 RESET_SIM_ARGS ?=
 SCAN_BREAK     ?=
 
-.PHONY: reset-sim scan-sim mbist-sim
+.PHONY: reset-sim scan-sim mbist-sim pivot-sim
 
 # ============================================================================
 # Four-state reset simulation of the RTL
@@ -46,8 +46,13 @@ reset-sim:
 # Scan shift simulation of the placed netlist
 # ============================================================================
 
+# Run on a bad input: SCAN_SIM_ARGS=+capture_strobe_ns=20 strobes scan_out
+# 20 ns after the capture edge, under the five core periods of the multicycle.
+SCAN_SIM_ARGS ?=
+
 # The netlist and the chain definition come from one database, and the chain
 # lengths from that definition.
+# The bench reads the last register of each chain by its name in the definition.
 scan-sim:
 	@test -f $(SIM_ODB) || { echo "scan-sim: $(SIM_ODB) is missing, run make place first"; exit 1; }
 	mkdir -p $(SIM_DIR)/scan
@@ -62,9 +67,15 @@ scan-sim:
 	echo "scan-sim: $$lengths"; \
 	printf '%s\n' -DFUNCTIONAL -nospecify $(CELL_MODELS) $(SRAM_MODELS) \
 	  $(SIM_DIR)/scan/grk_top.v tests/netlist/grk_scan_tb.sv > $(SIM_DIR)/scan/files.f; \
+	awk '/^ *- chain_/ { c = substr($$2, 7) } /\( IN / { last[c] = $$1 } \
+	  END { print "module grk_scan_ends (output logic [7:0] last_q);"; \
+	  for (c = 0; c < 8; c++) { name = last[c]; gsub(/\\/, "", name); \
+	  printf "  assign last_q[%d] = grk_scan_tb.u_dut.\\%s .Q;\n", c, name } print "endmodule" }' \
+	  $(SIM_DIR)/scan/grk_scan_chains.def > $(SIM_DIR)/scan/grk_scan_ends.sv; \
+	echo $(SIM_DIR)/scan/grk_scan_ends.sv >> $(SIM_DIR)/scan/files.f; \
 	$(POPPY) sim -f $(SIM_DIR)/scan/files.f --top grk_scan_tb --seed $(SIM_SEED) \
 	  --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) --cache $(SIM_DIR)/scan/cache \
-	  $$lengths > $(SIM_DIR)/scan/sim.log 2>&1; status=$$?; \
+	  $$lengths $(SCAN_SIM_ARGS) > $(SIM_DIR)/scan/sim.log 2>&1; status=$$?; \
 	grep -E "scan-sim|Error|error" $(SIM_DIR)/scan/sim.log | head -40; \
 	grep -q "scan-sim: PASS" $(SIM_DIR)/scan/sim.log || status=1; \
 	echo "scan-sim: exit $$status after $$(( $$(date +%s) - start )) s"; \
@@ -105,4 +116,35 @@ mbist-sim:
 	grep -E "mbist-sim|Error|error" $(SIM_DIR)/mbist/sim.log | head -40; \
 	grep -q "mbist-sim: PASS" $(SIM_DIR)/mbist/sim.log || status=1; \
 	echo "mbist-sim: exit $$status after $$(( $$(date +%s) - start )) s"; \
+	exit $$status
+
+# ============================================================================
+# Pivot loop of the RTL in the workload run
+# ============================================================================
+
+# The monitor is bound to the MAC array here only, because the sign-off
+# bench also runs on flat netlists. Runs on a bad input: PIVOT_LIMIT=8.
+# PIVOT_SIM_ARGS=+pivot_trace prints the events of every column.
+PIVOT_LIMIT    ?= 10
+PIVOT_TEST     ?= workload
+PIVOT_SIM_ARGS ?=
+SIGNOFF_TOML   ?= signoff/grk.toml
+
+pivot-sim:
+	mkdir -p $(SIM_DIR)/pivot
+	$(PYTHON) -c 'import json, tomllib; design = json.load(open("$(DESIGN_JSON)")); \
+	  signoff = tomllib.load(open("$(SIGNOFF_TOML)", "rb")); bench = design["bench"]; \
+	  models = [path for macro in signoff["macro"] for path in macro["model"]]; \
+	  files = list(dict.fromkeys(design["files"] + models + bench["files"] + ["tb/grk_pivot_monitor.sv"])); \
+	  print("\n".join(["-DFUNCTIONAL"] + ["+incdir+" + folder for folder in (design.get("inc") or []) + (bench.get("inc") or [])] \
+	  + "$(CELL_MODELS)".split() + files))' \
+	  > $(SIM_DIR)/pivot/files.f
+	@start=$$(date +%s); \
+	$(POPPY) sim -f $(SIM_DIR)/pivot/files.f --top $$($(PYTHON) -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["bench"]["top"])') \
+	  --seed $(SIM_SEED) --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) --cache $(SIM_DIR)/pivot/cache \
+	  +test=$(PIVOT_TEST) +pivot_limit=$(PIVOT_LIMIT) $(PIVOT_SIM_ARGS) > $(SIM_DIR)/pivot/sim.log 2>&1; status=$$?; \
+	grep -E "ERROR|Error|error" $(SIM_DIR)/pivot/sim.log | head -20; \
+	grep -E "BENCH|pivot-loop: (PASS|FAIL|[0-9])" $(SIM_DIR)/pivot/sim.log; \
+	grep -q "pivot-loop: PASS" $(SIM_DIR)/pivot/sim.log || status=1; \
+	echo "pivot-sim: exit $$status after $$(( $$(date +%s) - start )) s"; \
 	exit $$status
