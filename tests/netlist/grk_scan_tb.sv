@@ -8,9 +8,11 @@
 module grk_scan_tb;
 
   localparam real SHIFT_PERIOD = 40.0;
+  localparam real CORE_PERIOD  = 7.14;
   localparam real TCK_PERIOD   = 50.0;
   localparam int  CHAINS       = 8;
   localparam int  RESET_CYCLES = 4;
+  localparam int  MULTICYCLE   = 5;
 
   // ==========================================================================
   // Ports
@@ -70,13 +72,15 @@ module grk_scan_tb;
   // ==========================================================================
 
   // In shift both core clocks run at the shift period with the same edges.
-  // They stop while the TAP writes the scan-mode register.
+  // They stop while the TAP writes the scan-mode register. The capture test
+  // drives them itself.
   logic core_clocks_on = 1'b0;
   logic tck_on         = 1'b0;
+  logic tester_clocks  = 1'b0;
 
   always begin
     #(SHIFT_PERIOD / 2.0);
-    if (core_clocks_on || clk) begin
+    if (!tester_clocks && (core_clocks_on || clk)) begin
       clk      = ~clk;
       axi_aclk = clk;
     end
@@ -191,6 +195,204 @@ module grk_scan_tb;
   end
 
   // ==========================================================================
+  // Capture timing
+  // ==========================================================================
+
+  // A capture edge is a rising edge of either core clock in scan mode with
+  // scan_en low. Every strobe of scan_out must come at least MULTICYCLE core
+  // periods after the last one, which is what the multicycle path on the scan
+  // outputs in capture assumes.
+  logic    scan_mode     = 1'b0;
+  logic    captured      = 1'b0;
+  realtime last_capture  = 0.0;
+  int      capture_edges = 0;
+  int      strobes       = 0;
+  int      early_strobes = 0;
+
+  always @(posedge clk or posedge axi_aclk) begin
+    if (scan_mode && !scan_en && !(captured && $realtime == last_capture)) begin
+      captured     = 1'b1;
+      last_capture = $realtime;
+      capture_edges++;
+    end
+  end
+
+  function automatic void check_strobe_time();
+    strobes++;
+    if (captured && $realtime - last_capture < MULTICYCLE * CORE_PERIOD) begin
+      early_strobes++;
+      if (early_strobes <= 10) begin
+        $display("%t scan-sim: scan_out strobed %.2f ns after the capture edge, under %0d core periods",
+                 $realtime, $realtime - last_capture, MULTICYCLE);
+      end
+    end
+  endfunction
+
+  always @(negedge clk) begin
+    if (comparing) begin
+      check_strobe_time();
+    end
+  end
+
+  // ==========================================================================
+  // Capture and unload
+  // ==========================================================================
+
+  // The last register of each chain is read by its netlist name, taken from
+  // the chain definition, so scan_out at the strobe is compared with the
+  // register itself and not with an earlier sample of scan_out.
+  logic [CHAINS-1:0] chain_end;
+  logic [CHAINS-1:0] prior_end;
+  logic [CHAINS-1:0] held;
+  logic [CHAINS-1:0] changed;
+  logic [CHAINS-1:0] seen_out;
+  logic [CHAINS-1:0] seen_end;
+  logic [CHAINS-1:0] first_strobe;
+  logic              watching     = 1'b0;
+  realtime           watch_from   = 0.0;
+  realtime           first_delay  = 0.0;
+  real               strobe_delay = SHIFT_PERIOD;
+  int                capture_errors;
+
+  grk_scan_ends u_ends (.last_q(chain_end));
+
+  // Changes in the time step of the capture edge are the capture itself
+  always @(scan_out or chain_end) begin
+    if (watching) begin
+      for (int c = 0; c < CHAINS; c++) begin
+        if ($realtime > watch_from && (scan_out[c] !== seen_out[c] || chain_end[c] !== seen_end[c])) begin
+          changed[c] = 1'b1;
+        end
+      end
+      seen_out = scan_out;
+      seen_end = chain_end;
+    end
+  end
+
+  task automatic wait_until(input realtime moment);
+    if (moment > $realtime) begin
+      #(moment - $realtime);
+    end
+  endtask
+
+  task automatic strobe(input int cycle);
+    check_strobe_time();
+    if (cycle == 0) begin
+      watching     = 1'b0;
+      first_strobe = scan_out;
+      first_delay  = $realtime - last_capture;
+    end
+  endtask
+
+  // One pattern as the tester applies it. Cycles of the unload start at the
+  // capture edge, scan_en rises and scan_in changes at the falling edge, and
+  // scan_out is strobed strobe_delay into the cycle, by default at its end
+  // just ahead of the next shift edge.
+  task automatic capture_test();
+    realtime start;
+    int      toggled;
+
+    if ($value$plusargs("capture_strobe_ns=%f", strobe_delay)) begin
+      $display("scan-sim: capture strobe %.2f ns into each shift cycle", strobe_delay);
+    end
+    if (strobe_delay <= CORE_PERIOD / 2.0 || strobe_delay > SHIFT_PERIOD) begin
+      capture_errors++;
+      $error("scan-sim: capture strobe of %.2f ns lies outside the shift cycle", strobe_delay);
+      return;
+    end
+    tester_clocks = 1'b1;
+    clk           = 1'b0;
+    axi_aclk      = 1'b0;
+    changed       = '0;
+
+    // Load
+    scan_en = 1'b1;
+    repeat (longest) begin
+      clk      = 1'b1;
+      axi_aclk = 1'b1;
+      #(SHIFT_PERIOD / 2.0);
+      clk      = 1'b0;
+      axi_aclk = 1'b0;
+      #(SHIFT_PERIOD / 2.0);
+    end
+
+    // Launch and capture, axi_aclk at half rate
+    scan_en = 1'b0;
+    #(SHIFT_PERIOD);
+    clk      = 1'b1;
+    axi_aclk = 1'b1;
+    #(CORE_PERIOD / 2.0);
+    clk = 1'b0;
+    #(CORE_PERIOD / 2.0);
+    watch_from = $realtime;
+    prior_end  = chain_end;
+    seen_out   = scan_out;
+    seen_end   = chain_end;
+    watching   = 1'b1;
+    clk        = 1'b1;
+    axi_aclk   = 1'b0;
+    #(CORE_PERIOD / 2.0);
+    clk  = 1'b0;
+    held = chain_end;
+
+    // Unload
+    for (int cycle = 0; cycle < longest; cycle++) begin
+      start = watch_from + cycle * SHIFT_PERIOD;
+      if (strobe_delay < SHIFT_PERIOD / 2.0) begin
+        wait_until(start + strobe_delay);
+        strobe(cycle);
+      end
+      wait_until(start + SHIFT_PERIOD / 2.0);
+      clk      = 1'b0;
+      axi_aclk = 1'b0;
+      scan_en  = 1'b1;
+      if (strobe_delay >= SHIFT_PERIOD / 2.0) begin
+        wait_until(start + strobe_delay);
+        strobe(cycle);
+      end
+      wait_until(start + SHIFT_PERIOD);
+      clk      = 1'b1;
+      axi_aclk = 1'b1;
+    end
+    #(SHIFT_PERIOD / 2.0);
+    clk      = 1'b0;
+    axi_aclk = 1'b0;
+
+    // Checks
+    if (early_strobes > 0) begin
+      capture_errors++;
+      $error("scan-sim: capture FAIL, %0d of %0d strobes within %0d core periods of a capture edge",
+             early_strobes, strobes, MULTICYCLE);
+    end
+    toggled = 0;
+    for (int c = 0; c < CHAINS; c++) begin
+      toggled += (held[c] !== prior_end[c]);
+      if (held[c] !== 1'b0 && held[c] !== 1'b1) begin
+        capture_errors++;
+        $error("scan-sim: capture FAIL, chain %0d ends in an unknown value after capture", c);
+      end
+      if (first_strobe[c] !== held[c]) begin
+        capture_errors++;
+        $error("scan-sim: capture FAIL, chain %0d strobes %b first, its last register held %b after capture",
+               c, first_strobe[c], held[c]);
+      end
+      if (changed[c]) begin
+        capture_errors++;
+        $error("scan-sim: capture FAIL, chain %0d changed its end or scan_out between the capture edge and the first strobe",
+               c);
+      end
+    end
+    if (capture_edges != 2) begin
+      capture_errors++;
+      $error("scan-sim: capture FAIL, %0d capture edges seen, 2 given", capture_edges);
+    end
+    if (capture_errors == 0) begin
+      $display("scan-sim: capture PASS, %0d chains, first strobe %.2f ns (%.2f core periods) after capture, %0d strobes checked, %0d chain ends changed by the capture edge",
+               CHAINS, first_delay, first_delay / CORE_PERIOD, strobes, toggled);
+    end
+  endtask
+
+  // ==========================================================================
   // Sequence
   // ==========================================================================
 
@@ -242,7 +444,8 @@ module grk_scan_tb;
     // Scan mode through the TAP
     tap_step(1'b0, 1'b0);
     tap_write_scan_mode(1'b1);
-    tck_on = 1'b0;
+    scan_mode = 1'b1;
+    tck_on    = 1'b0;
     #(SHIFT_PERIOD);
 
     // Load and unload every chain
@@ -265,7 +468,16 @@ module grk_scan_tb;
 
     core_clocks_on = 1'b0;
     #(SHIFT_PERIOD);
-    if (mismatches == 0 && compared > 0) begin
+    comparing = 1'b0;
+    if (mismatches != 0 || compared == 0) begin
+      $error("scan-sim: FAIL, %0d of %0d bits differ", mismatches, compared);
+    end
+
+    // Capture after the shift test, in scan mode still
+    capture_errors = 0;
+    capture_test();
+
+    if (mismatches == 0 && compared > 0 && capture_errors == 0) begin
       string summary;
       summary = "";
       for (int c = 0; c < CHAINS; c++) begin
@@ -273,8 +485,6 @@ module grk_scan_tb;
       end
       $display("scan-sim: PASS, chains of %0s registers, %0d bits compared, rst_n pulsed in mid-test",
                summary, compared);
-    end else begin
-      $error("scan-sim: FAIL, %0d of %0d bits differ", mismatches, compared);
     end
     $finish;
   end
