@@ -62,7 +62,7 @@ for {set c 0} {$c < $chain_count} {incr c} {
     set stop ""
     while {$stop eq ""} {
         set next ""
-        set gate ""
+        set gates {}
         foreach reached [lindex [::scan_reached $net] 0] {
             lassign $reached load inverted
             set master [[[$load getInst] getMaster] getName]
@@ -77,7 +77,7 @@ for {set c 0} {$c < $chain_count} {incr c} {
                 }
                 set next $load
             } elseif {[regexp {^sg13g2_and2_\d+$} $master]} {
-                set gate $load
+                lappend gates $load
             }
         }
         if {$next ne ""} {
@@ -90,11 +90,15 @@ for {set c 0} {$c < $chain_count} {incr c} {
             set net [[$inst findITerm Q] getNet]
             continue
         }
-        if {$gate eq ""} {
+        if {![llength $gates]} {
             error "scan_chains: chain $c ends at no scan_out gate after $registers registers"
         }
-        if {"scan_out\[$c\]" in [lindex [::scan_reached [[[$gate getInst] findITerm X] getNet]] 1]} {
-            set stop "scan_out\[$c\]"
+
+        # The last register may also feed functional AND gates.
+        foreach gate $gates {
+            if {"scan_out\[$c\]" in [lindex [::scan_reached [[[$gate getInst] findITerm X] getNet]] 1]} {
+                set stop "scan_out\[$c\]"
+            }
         }
         if {$stop eq ""} {
             error "scan_chains: chain $c does not reach scan_out\[$c\]"
