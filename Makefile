@@ -36,6 +36,7 @@ checks: gds
 	$(MAKE) scan-sim SIM_ODB=$(FINAL_ODB)
 	$(MAKE) mbist-sim SIM_ODB=$(FINAL_ODB)
 	$(MAKE) reset-sim
+	$(MAKE) pivot-sim
 	$(PYTHON) scripts/check_floorplan.py $(FINAL_DEF) --settings flow/config.mk
 	$(PYTHON) scripts/scan_wirelength.py $(FINAL_DEF)
 	$(MAKE) mbist-power

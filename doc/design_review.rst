@@ -255,3 +255,40 @@ findings are entered below.
      - The clear acts in its first core cycle only.
      - Not reached by a bench run: the bench cannot place an event in one core cycle
        of a register write; shown by reasoning on the sequencer's sticky logic
+
+4 Findings of the implementation checks
+=======================================
+
+The findings below came from checks of the implementation rather than from a review
+of the plan. They are entered in the same form.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR28
+     - A column element reaches the broadcast register straight from the issue and
+       also travelled the element pipeline, from whose stage 2 it was broadcast again
+       whenever no new column element issued: 78 repeats per factorization, 3 of them
+       with the row's first flag, which popped the lanes' row multiplier queue a
+       second time. The queue was empty at each of them, so the weights stayed bit
+       exact, but another schedule would have lost a queued multiplier.
+     - serious
+     - A column element at stage 2 is no longer broadcast (commit 67d2347).
+     - ``make pivot-sim`` (no repeat counted; the check of a repeated first element
+       against a queued multiplier was seen to fail with the queue forced full)
+       and the bench, bit exact in every run
+   * - DR29
+     - Eight reads in the MAC array could index past the end of an array, where
+       simulation gives x and the netlist any value, so the equivalence proof had to
+       treat the reference's x as don't-care.
+     - minor
+     - The arrays are read through views padded with zeros to a power of two
+       (commit f6a6d73).
+     - ``make equivalence`` without the don't-care option; synthesis no longer
+       warns of such reads

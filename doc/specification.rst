@@ -335,6 +335,13 @@ lane product follows D_j by 14 cycles at the least. In the test cases the lanes 
 wait for a reciprocal. Each clamp pulses ``clamp_event``, which sets STATUS.clamp and
 counts in CLAMP_COUNT.
 
+A monitor bound to the array in simulation measures the loop in every column as the
+cycles from the final D_j to the first lane product that uses its reciprocal, less the
+cycles in which other work holds it. It reads 9 cycles in columns 0 to 25 and 8 in
+column 26, whose group has one row, with the reciprocal register loaded after 5
+cycles, in every factorization of the workload, stress, sparse, clamp, imbalance,
+history and resets runs.
+
 4 Numerics
 ==========
 
@@ -789,8 +796,11 @@ register of its chain gated by scan mode, and that register changes in capture o
 at the capture edge. The tester strobes ``scan_out`` only during shift, at the end of
 a 40 ns shift cycle, so the first strobe after a capture edge comes at least 40 ns
 (5.6 core periods) after it, and the next capture edge, which could change it again,
-comes only after the whole chain has been shifted. No bench run asserts this; the
-scan-shift simulation covers shift alone.
+comes only after the whole chain has been shifted. The scan simulation of the final
+netlist asserts this on its tester timing. After a launch and a capture pulse at
+7.14 ns it checks that every strobe comes at least five core periods after the last
+capture edge, that each chain's first strobe gives the register captured, and that
+``scan_out`` holds until then.
 
 6.3 Port budgets
 ----------------

@@ -56,6 +56,9 @@ record signoff $?
 signoff run signoff/grk.toml --early "$PLACED_DEF" > "$LOGS/early.log" 2>&1
 record early $?
 
+make pivot-sim > "$LOGS/pivot.log" 2>&1
+record pivot $?
+
 wait "$equivalence_pid"
 record equivalence $?
 
