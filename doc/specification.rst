@@ -917,13 +917,13 @@ stitched into eight chains, with one ``scan_en`` for all and ``scan_in[c]`` and
 ``scan_out[c]`` for chain c. The rules are the following.
 
 * The chains are cut from one placement order and differ in length by one register at
-  most. In run 25 the 8,740 registers outside the TAP form four chains of 1,093 and
+  most. In run 26 the 8,740 registers outside the TAP form four chains of 1,093 and
   four of 1,092.
 * A clock branch is the clock gate or clock pin that feeds a register. Each branch is
   walked from register to nearest register after global placement, and the walk is
   shortened by 2-opt. Branches follow each other nearest first, so a chain changes
   branch as seldom as possible. The mean distance between neighbours in a chain is
-  20.2 um after global placement in run 25.
+  19.4 um after global placement in run 26.
 * A lockup latch (``sg13g2_dllrq_1``, reset tied inactive) is inserted wherever a
   chain passes from one clock or clock branch to another. It is transparent while the
   launching register's clock is low, so the next register samples a value held
@@ -1097,7 +1097,7 @@ size of the scan register that replaces it, and the standard cells are grown by 
 for timing repair, the clock tree and hold buffers. The core then holds that area and
 the macros at 52% utilization, 1.4 times as wide as it is high, and the die adds a
 10 um margin on each side. The derivation below is that of the netlist of the
-frozen RTL (commit f6a6d73), as the floorplan of run 25 reports it.
+frozen RTL (commit 67d2347), as the floorplan of run 26 reports it.
 
 .. list-table::
    :header-rows: 1
@@ -1106,26 +1106,26 @@ frozen RTL (commit f6a6d73), as the floorplan of run 25 reports it.
    * - Item
      - Area or size
    * - Standard cells of the netlist
-     - 979,206 um2
+     - 978,129 um2
    * - Scan registers in place of 8,790 registers
-     - 127,404 um2
+     - 127,409 um2
    * - Growth of 10%
-     - 110,661 um2
+     - 110,554 um2
    * - 14 macros
      - 924,676 um2
    * - Design area
-     - 2,141,946 um2
+     - 2,140,767 um2
    * - Core at 52%
-     - 4,119,127 um2
+     - 4,116,860 um2
    * - Core, width sqrt(1.4 x area) on the site grid, height on the row grid
-     - 2,401.44 x 1,716.12 um
+     - 2,400.96 x 1,716.12 um
    * - Die, with a 10 um margin
-     - 2,421.44 x 1,736.12 um
+     - 2,420.96 x 1,736.12 um
 
 The rows start on the site and row grid inside the margin, so the core holds
-4.111 mm2, and the netlist fills 46.3% of it as synthesized. Cell and macro area came
-to 2,152,480 um2 on the final database of run 25, which is 52.4% of the core, and the
-die is 1.395 times as wide as it is high (Runs). The outline is larger than the
+4.110 mm2, and the netlist fills 46.3% of it as synthesized. Cell and macro area came
+to 2,148,550 um2 on the final database of run 26, which is 52.3% of the core, and the
+die is 1.394 times as wide as it is high (Runs). The outline is larger than the
 estimate of 2,150 x 1,541 um made before the RTL, because the design is twice the
 estimated cell count (section 1).
 

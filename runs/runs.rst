@@ -14,8 +14,11 @@ so its placement figure is recorded and not judged. After the clock tree,
 slack includes the tree and placement parasitics; after routing, extracted
 parasitics at both corners, after the ECO stage. Overflow is that of global routing at the end of
 its stage, in tracks. Area is the cell and macro area of the last stage. The
-records "First placements", "Clock trees", "Routing" and "ECO stage" give
-causes and fixes.
+records "First placements", "Clock trees", "Routing", "ECO stage" and "RTL
+freeze" give causes and fixes. Runs 24 to 26 give the figures of the flow's
+final report, before sign-off, and their overflow is the one gcell edge that
+global routing leaves one track over its adjusted capacity with free tracks
+beside it.
 
 === ===================================== ========= ======== ========= ======= ========== ===== ==========
 Run Design and settings                   Stage     WNS (ns) TNS (ns)  Hold    Overflow   DRC   Area (um2)
@@ -53,4 +56,10 @@ Run Design and settings                   Stage     WNS (ns) TNS (ns)  Hold    O
     0.4 ns, design repair in the ECO
 23  29d9a01, as 22, slew and capacitance  GDS       +0.415   0.00      +0.069  0          0     2 148 550
     margins of 20%
+24  511ecdb, as 23, rebuilt on a new      GDS       +0.42    0.00      n/a     1          0     n/a
+    machine from a clean build folder
+25  a549d1f, padded array reads, scan     GDS       +0.358   0.00      +0.007  1          0     2 152 480
+    order by nearest neighbour and 2-opt
+26  20b4aaf, frozen RTL (67d2347, no      GDS       +0.424   0.00      +0.013  1          0     2 148 550
+    repeated column broadcast)
 === ===================================== ========= ======== ========= ======= ========== ===== ==========
