@@ -130,9 +130,10 @@ slack           84 of 84     786      corners        18 of 18     804
 The DRC decks ran from 12:07. The front-end, back-end and well decks ended with
 no marker in their result databases, and extra decks 1, 2, 3 and 5 ended with
 ``Number of DRC errors for maximum rule set: 0`` after 20 to 45 minutes each.
-Extra decks 0 (181 rules) and 4 (the latch-up rules LU.c and LU.c1, run flat),
-each on one core, were still running after more than three hours when this
-record was written, so the run gave no verdict, and the goals, faults and record
+Extra deck 0 (181 rules, on one core) ended with no error after 15,143 s (4.2
+hours). Extra deck 4 (the latch-up rules LU.c and LU.c1, run flat on one core)
+was still running after 4.3 hours when this record was written, so the run gave
+no verdict, and the goals, faults and record
 checks, which come after DRC, had not reported. The goals check will fail on the
 locked update-time goal of 12,000 cycles, which is listed in ``signoff/pending``.
 
