@@ -18,7 +18,7 @@ FINAL_ODB := $(ORFS_RESULTS)/6_final.odb
 # Targets
 # ============================================================================
 
-.PHONY: all ci cases checks signoff picture mbist-power
+.PHONY: all ci cases checks signoff picture mbist-power drc-extra
 
 all: gds handoff
 
@@ -47,6 +47,18 @@ mbist-power: gds
 	mkdir -p build/power
 	{ cat signoff/grk.toml; printf '\n[power]\nworkload = "test=mbist"\nmode     = "mbist"\n'; } > build/power/grk.toml
 	signoff run build/power/grk.toml --only power,ir --out build/signoff/grk_mbist_power
+
+# DRC with the kit's extra rule decks as well, which the sign-off
+# configuration leaves out, on a copy of the final layout so that a rebuild
+# does not change it under the run. It takes hours: a record, not a verdict.
+DRC_EXTRA := build/drc_extra
+drc-extra: gds
+	mkdir -p $(DRC_EXTRA)
+	cp $(FINAL_DEF) build/grk/final/grk.gds $(DRC_EXTRA)/
+	sed -e 's/^patience *=.*/patience = 20/' -e 's/^extra_rules *=.*/extra_rules = true/' \
+	  -e 's#build/grk/final/#$(DRC_EXTRA)/#' signoff/grk.toml > $(DRC_EXTRA)/grk.toml
+	sha256sum $(DRC_EXTRA)/grk.def $(DRC_EXTRA)/grk.gds > $(DRC_EXTRA)/layout.sha256
+	signoff run $(DRC_EXTRA)/grk.toml --only drc -j 8 --out build/signoff/grk_drc_extra
 
 # Everything from a clean checkout, then the sign-off command and the checks.
 # A check that fails is reported and the others still run.
