@@ -7,9 +7,7 @@ SHELL := /bin/bash
 
 .DEFAULT_GOAL := all
 
-include tools/flow.mk
-include tools/eqcheck.mk
-include tools/sim.mk
+include tools/tools.mk
 
 FINAL_DEF := build/grk/final/grk.def
 FINAL_ODB := $(ORFS_RESULTS)/6_final.odb
