@@ -69,6 +69,14 @@ signoff: gds handoff
 # Small picture of the final layout for the README
 # Drawn at full width, where the viewer still shows standard cells, then
 # scaled down.
+# The die size is written under it, since the viewer's scale bar is lost in
+# the scaling.
 picture: final
 	mkdir -p doc/images
-	convert $(ORFS_REPORTS)/6_final.png -resize 640x -colors 64 doc/images/grk_layout.png
+	die=$$(awk '/^UNITS DISTANCE/ { unit = $$4 } \
+	  /^DIEAREA/ { printf "%.2f x %.2f um", ($$7 - $$3) / unit, ($$8 - $$4) / unit; exit }' \
+	  $(ORFS_RESULTS)/6_final.def); \
+	test -n "$$die"; \
+	convert $(ORFS_REPORTS)/6_final.png -resize 640x \
+	  -background white -gravity south -splice 0x24 -font DejaVu-Sans -fill black -pointsize 15 \
+	  -annotate +0+4 "Die $$die" -colors 64 doc/images/grk_layout.png
