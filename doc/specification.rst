@@ -19,10 +19,11 @@ the weights against the net response and streams 28 complex weights per carrier.
 Arithmetic is 16-bit fixed point with one block exponent per carrier and update.
 
 The block is implemented in IHP SG13G2 at 140 MHz as one flat level named ``grk``
-(top module ``grk_top``). It holds 66,610 cells, two MAC lanes and 14 SRAM macros. The
+(top module ``grk_top``). It holds 66,861 cells, two MAC lanes and 14 SRAM macros. The
 units are listed below in data-flow order, from the west edge to the east edge. The
 estimate was made at two lanes before the RTL was written, and the cell count is that
-of the synthesized netlist laid out in runs 14 to 18 (Runs). Cells include the logic
+of the synthesized netlist of the frozen RTL at commit 67d2347, as counted by the
+flow's unit report. Cells include the logic
 of each unit's macro wrappers and collars, and the pivot unit is counted within the
 MAC array.
 
@@ -42,28 +43,28 @@ MAC array.
        net response at each update start
      - I0 to I3
      - 2,000
-     - 3,616
+     - 3,620
    * - Record intake
      - ``grk_records``
      - decodes records, sets each carrier's block exponent, scales gains and noise,
        holds one update's parameter set
      - none
      - 2,500
-     - 6,598
+     - 6,560
    * - Pulse builder
      - ``grk_pulse``
      - forms the pulse-weighted path-sum vector for each chip offset from -8 to +8,
        and the noise entries
      - P0, P1, V0, V1
      - 6,000
-     - 7,832
+     - 7,833
    * - MAC array
      - ``grk_mac_array``, ``grk_mac_lane``
      - accumulates outer products and the noise term, LDL^H factorization, forward
        and back substitution
      - C0 to C3
      - 13,500
-     - 45,794
+     - 46,051
    * - Pivot reciprocal
      - ``grk_pivot_recip``
      - clamps each pivot, computes its reciprocal and hands it to the lanes
@@ -75,47 +76,47 @@ MAC array.
      - starts updates, grants the macros to MBIST, status counters
      - none
      - 1,500
-     - 588
+     - 603
    * - Weight stream
      - ``grk_weights``
      - ping-pong weight banks and the output stream
      - W0, W1
      - 500
-     - 1,236
+     - 1,241
    * - Register port
      - ``grk_axi_regs``
      - AXI4-Lite register file and pulse-table window, on ``axi_aclk``
      - none
      - 1,500
-     - 457
+     - 452
    * - MBIST
      - ``grk_mbist``, ``grk_mbist_collar``
      - March C- controller, and one collar at each macro port inside the unit that
        owns the macro
      - none
      - 1,500
-     - 258
+     - 268
    * - TAP
      - ``grk_tap``
      - IEEE 1149.1 controller with IDCODE, BYPASS and the private registers
      - none
      - 400
-     - 223
+     - 224
    * - Reset synchronizers
      - ``grk_reset_sync``
      - core and register-file resets
      - none
      -
-     - 8
+     - 9
    * - Total
      -
      -
      - 14
      - 31,900
-     - 66,610
+     - 66,861
 
 The design is about twice the estimate. Nearly all of the excess lies in the MAC
-array, which takes 45,794 cells against 16,000 estimated for the lanes and the pivot
+array, which takes 46,051 cells against 16,000 estimated for the lanes and the pivot
 unit. The estimate did not allow for the floating-point row multipliers and
 substitutions of section 4, which keep the unscaled columns in the banks and carry an
 exponent with every multiplier and solution element. Each lane therefore holds,
@@ -134,8 +135,10 @@ synthesis gave 87,867 cells at three lanes with about 9,300 cells a lane, which 
 two lanes at about 78,500 and four at about 97,200 (First synthesis and lane count).
 Two lanes lie nearest the estimate, so ``LANES`` is 2, and the update-time limit is
 that of two lanes, 17,000 cycles (section 3.2). The array has since been reduced to
-the count above. Each SRAM type, the clock gate and the synchronizers have their own
-wrapper module.
+the count above. Two lanes are the smallest accepted value, so the block cannot come
+near the estimate, and its planned size is corrected to the frozen netlist's 66,861
+cells. The estimate stays in the table above for comparison. Each SRAM type, the
+clock gate and the synchronizers have their own wrapper module.
 
 Ports, registers, stream handshakes and ordering rules are specified in the document
 Ataraxy-GRK interface and are not repeated here.
