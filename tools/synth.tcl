@@ -51,6 +51,26 @@ close $list_channel
 read_rtl -top $top {*}$includes {*}$sources
 
 # ============================================================================
+# RTL warnings
+# ============================================================================
+
+# gatesyn prints at most 20 warnings of one code, and its manual names no
+# setting that lifts the limit. The findings of a reference reading hold every
+# warning of the RTL, so they are kept beside the netlist and printed here.
+write_reference -findings $out_dir/rtl_findings.txt $out_dir/rtl_reference.v
+
+set warning_count 0
+set findings_channel [open $out_dir/rtl_findings.txt]
+foreach line [split [read $findings_channel] "\n"] {
+  if {[string match "warning *" $line]} {
+    puts "RTL warning: [string range $line 8 end]"
+    incr warning_count
+  }
+}
+close $findings_channel
+puts "RTL warnings: $warning_count"
+
+# ============================================================================
 # Design rules
 # ============================================================================
 
