@@ -30,7 +30,7 @@ SCAN_BREAK     ?=
 reset-sim:
 	mkdir -p $(SIM_DIR)/reset
 	$(PYTHON) -c 'import json; design = json.load(open("$(DESIGN_JSON)")); \
-	  print("\n".join(["-DFUNCTIONAL"] + ["+incdir+" + folder for folder in design.get("inc") or []] \
+	  print("\n".join(["-DFUNCTIONAL"] + ["+incdir+" + folder for folder in (design.get("inc") or []) + ["tests/netlist"]] \
 	  + "$(CELL_MODELS) $(SRAM_MODELS)".split() + design["files"] + ["tests/netlist/grk_reset_tb.sv"]))' \
 	  > $(SIM_DIR)/reset/files.f
 	@start=$$(date +%s); \
@@ -65,7 +65,7 @@ scan-sim:
 	lengths=$$(awk '/^ *- chain_/ { c = substr($$2, 7) } /\( IN SCD \)/ { n[c]++ } \
 	  END { for (c = 0; c < 8; c++) printf "+chain%d=%d ", c, n[c] }' $(SIM_DIR)/scan/grk_scan_chains.def); \
 	echo "scan-sim: $$lengths"; \
-	printf '%s\n' -DFUNCTIONAL -nospecify $(CELL_MODELS) $(SRAM_MODELS) \
+	printf '%s\n' -DFUNCTIONAL -nospecify +incdir+tests/netlist $(CELL_MODELS) $(SRAM_MODELS) \
 	  $(SIM_DIR)/scan/grk_top.v tests/netlist/grk_scan_tb.sv > $(SIM_DIR)/scan/files.f; \
 	awk '/^ *- chain_/ { c = substr($$2, 7) } /\( IN / { last[c] = $$1 } \
 	  END { print "module grk_scan_ends (output logic [7:0] last_q);"; \
@@ -108,7 +108,7 @@ mbist-sim:
 	  GRK_ROOT=$(CURDIR) $(LAYPNR) -exit -threads $(SIM_THREADS) $(CURDIR)/tools/sim_netlist.tcl \
 	  > $(SIM_DIR)/mbist/netlist.log 2>&1 \
 	  || { tail -5 $(SIM_DIR)/mbist/netlist.log; echo "mbist-sim: netlist export failed"; exit 1; }; \
-	printf '%s\n' -DFUNCTIONAL -nospecify $(CELL_MODELS) $(SRAM_MODELS) \
+	printf '%s\n' -DFUNCTIONAL -nospecify +incdir+tests/netlist $(CELL_MODELS) $(SRAM_MODELS) \
 	  $(SIM_DIR)/mbist/grk_top.v tests/netlist/grk_mbist_tb.sv > $(SIM_DIR)/mbist/files.f; \
 	$(POPPY) sim -f $(SIM_DIR)/mbist/files.f --top grk_mbist_tb --seed $(SIM_SEED) \
 	  --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) --cache $(SIM_DIR)/mbist/cache \
