@@ -576,9 +576,10 @@ weights follow the floor. With the reset floor (0x0010) such a carrier can reach
 exponent limit of section 4.8, and a floor of 0x0100 or more keeps the exponent in
 range.
 
-The model's self-test checks every test case against a floating-point solve of the same
-covariance and fails on a relative error above 1e-2 for a carrier without clamped
-pivots.
+The model's self-test compares every test case with a clamped solve of the same
+covariance in decimal floating point. It fails on a different clamp count, and on a
+relative error above 1e-2 unless an entry of that solve leaves the 16-bit format. A
+reference weight beyond the weight format requires weights at its limit.
 
 4.10 Covariance bank ports
 --------------------------

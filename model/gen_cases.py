@@ -368,24 +368,26 @@ def stale():
 def main():
     table = model.pulse_table()
     worst = 0.0
+    failed = 0
     for build in (workload, imbalance, sparse, clamp, antenna, history, stale):
         case = build()
         updates, short, clamps = case.write(table)
         results = [result for update in updates for result in update]
-        error = max(model.relative_error(result, case.clamp_floor) for result in results)
-        overall = max(model.relative_error(result, case.clamp_floor, exact=True)
-                      for result in results)
+        error, overall, notes, failures = model.check_results(results, case.clamp_floor, TOLERANCE)
         worst = max(worst, error)
         exponents = " ".join("%d/%d" % (result.inputs.exponent, result.exponent)
                              for result in results)
-        verdict = "pass" if error <= TOLERANCE else "FAIL"
+        verdict = "FAIL" if failures else "pass"
         print("%-10s %s  updates %d  clamps %3d  short %d  error %.2e  exact %.2e  exponents %s"
               % (case.name, verdict, len(updates), clamps, short, error, overall, exponents))
+        for line in notes + failures:
+            print("           %s" % line)
+        failed += bool(failures)
         if case.name == "stale" and updates[0][0].words() + updates[0][1].words() != \
                 updates[1][0].words() + updates[1][1].words():
             raise ValueError("stale: the two updates give different weights")
     print("worst relative error %.2e" % worst)
-    return 0 if worst <= TOLERANCE else 1
+    return 1 if failed else 0
 
 
 if __name__ == "__main__":

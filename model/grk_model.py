@@ -5,11 +5,11 @@
 # ----------------------------------------------------------------------------
 
 import argparse
+import decimal
 import math
 import os
 import sys
-
-import numpy as np
+from decimal import Decimal
 
 try:
     from . import solver
@@ -337,98 +337,186 @@ def run_update(table, params, history, clamp_floor):
     return results
 
 # ============================================================================
-# Floating-point reference
+# Reference solve
 # ============================================================================
 
+# A clamped pivot of a covariance that rounding has left indefinite makes the
+# later pivots more negative, and the clamped factorization then grows past
+# the range of a double within a few columns. The reference therefore runs in
+# decimal floating point, whose exponent reaches 10**18.
+REFERENCE = decimal.Context(prec=40, Emax=decimal.MAX_EMAX, Emin=decimal.MIN_EMIN)
 
-def exact_covariance(inputs):
-    vectors = np.array([[complex(*entry) for entry in vector] for vector in inputs.vectors])
-    covariance = vectors.T @ vectors.conj() / 2.0 ** 30
+# Largest weight component, a full-scale mantissa at the highest exponent
+WEIGHT_LIMIT = int(2.0 ** solver.EXPONENT_MAX * solver.WEIGHT_SCALE)
+
+ZERO = (Decimal(0), Decimal(0))
+
+
+def product(a, b):
+    return (a[0] * b[0] - a[1] * b[1], a[0] * b[1] + a[1] * b[0])
+
+
+def difference(a, b):
+    return (a[0] - b[0], a[1] - b[1])
+
+
+def scaled(a, factor):
+    return (a[0] * factor, a[1] * factor)
+
+
+def conjugate(a):
+    return (a[0], -a[1])
+
+
+def magnitude(values):
+    return sum(value[0] ** 2 + value[1] ** 2 for value in values).sqrt()
+
+
+def reference_covariance(inputs, exact):
+    # Lower triangle in units of 2**-15, as the solver stores it
+    if not exact:
+        return [(Decimal(real), Decimal(imag))
+                for real, imag in solver.accumulate(inputs.vectors, inputs.entries)]
+    lower = []
     position = 0
     for row in range(FINGERS):
         for column in range(row + 1):
-            covariance[row, column] += inputs.entries[position] / 2.0 ** 15
-            if row != column:
-                covariance[column, row] += inputs.entries[position] / 2.0 ** 15
+            real = sum(solver.times_conj(vector[row], vector[column])[0] for vector in inputs.vectors)
+            imag = sum(solver.times_conj(vector[row], vector[column])[1] for vector in inputs.vectors)
+            lower.append((Decimal(real) / 2 ** 15 + inputs.entries[position],
+                          Decimal(imag) / 2 ** 15))
             position += 1
-    return covariance
+    return lower
 
 
-def accumulated_covariance(inputs):
-    entries = solver.accumulate(inputs.vectors, inputs.entries)
-    covariance = np.zeros((FINGERS, FINGERS), dtype=complex)
-    position = 0
-    for row in range(FINGERS):
-        for column in range(row + 1):
-            covariance[row, column] = complex(*entries[position]) / 2.0 ** 15
-            covariance[column, row] = covariance[row, column].conjugate()
-            position += 1
-    return covariance
-
-
-def float_shift(covariance, present):
-    largest = 0
-    for row in range(FINGERS):
-        if present[row]:
-            largest = max(largest, int(round(covariance[row, row].real * 2.0 ** 15)))
-    if largest <= 0:
-        return 0
-    return 15 - min(largest, 32767).bit_length()
-
-
+# The largest magnitude that an entry takes on during the factorization is
+# returned as well, each entry being updated column by column as in the solver.
 def clamped_solve(covariance, response, floor):
     size = len(response)
-    lower = np.eye(size, dtype=complex)
-    pivots = np.zeros(size)
+    lower = [[ZERO] * size for _ in range(size)]
+    pivots = []
     clamps = 0
+    largest = Decimal(0)
     for column in range(size):
-        pivot = (covariance[column, column]
-                 - np.sum(np.abs(lower[column, :column]) ** 2 * pivots[:column])).real
+        pivot = covariance[column][column][0]
+        largest = max(largest, abs(pivot))
+        for inner in range(column):
+            pivot -= (lower[column][inner][0] ** 2 + lower[column][inner][1] ** 2) * pivots[inner]
+            largest = max(largest, abs(pivot))
         if pivot < floor:
             pivot = floor
             clamps += 1
-        pivots[column] = pivot
+        pivots.append(pivot)
         for row in range(column + 1, size):
-            inner = np.sum(lower[row, :column] * lower[column, :column].conj() * pivots[:column])
-            lower[row, column] = (covariance[row, column] - inner) / pivot
-    forward = np.linalg.solve(lower, response)
-    return np.linalg.solve(lower.conj().T, forward / pivots), clamps
+            total = covariance[row][column]
+            largest = max(largest, abs(total[0]), abs(total[1]))
+            for inner in range(column):
+                term = product(lower[row][inner], conjugate(lower[column][inner]))
+                total = difference(total, scaled(term, pivots[inner]))
+                largest = max(largest, abs(total[0]), abs(total[1]))
+            lower[row][column] = scaled(total, 1 / pivot)
+
+    forward = []
+    for row in range(size):
+        total = response[row]
+        for column in range(row):
+            total = difference(total, product(lower[row][column], forward[column]))
+        forward.append(total)
+
+    solution = [ZERO] * size
+    for row in reversed(range(size)):
+        total = scaled(forward[row], 1 / pivots[row])
+        for column in range(row + 1, size):
+            total = difference(total, product(conjugate(lower[column][row]), solution[column]))
+        solution[row] = total
+    return solution, clamps, largest
 
 
-def float_weights(inputs, clamp_floor, exact=False):
-    present = np.array(inputs.present)
-    weights = np.zeros(FINGERS, dtype=complex)
-    if not present.any():
-        return weights, 0
-    if exact:
-        covariance = exact_covariance(inputs)
-    else:
-        covariance = accumulated_covariance(inputs)
-    shift = float_shift(covariance, present)
-    covariance = covariance[np.ix_(present, present)] * 2.0 ** shift
-    response = np.array([complex(*value) for value in inputs.response])[present]
-    floor = max(1, min(32767, clamp_floor)) / 2.0 ** 15
-    solution, clamps = clamped_solve(covariance, response, floor)
-    if clamps == 0:
-        solution = np.linalg.solve(covariance, response)
-    weights[present] = solution * 2.0 ** (2 * inputs.exponent + shift)
-    return weights, clamps
+def reference_weights(inputs, clamp_floor, exact=False):
+    weights = [ZERO] * FINGERS
+    rows = [row for row in range(FINGERS) if inputs.present[row]]
+    if not rows:
+        return weights, 0, Decimal(0)
+    with decimal.localcontext(REFERENCE):
+        lower = reference_covariance(inputs, exact)
+        diagonal = max(round(lower[solver.index(row, row)][0]) for row in rows)
+        shift = 15 - min(diagonal, 32767).bit_length() if diagonal > 0 else 0
+        unit = Decimal(2 ** shift) / 2 ** 15
+        covariance = [[scaled(lower[solver.index(row, column)], unit) for column in rows[:place + 1]]
+                      for place, row in enumerate(rows)]
+        response = [(Decimal(inputs.response[row][0]), Decimal(inputs.response[row][1]))
+                    for row in rows]
+        floor = Decimal(max(1, min(32767, clamp_floor))) / 2 ** 15
+        solution, clamps, largest = clamped_solve(covariance, response, floor)
+        factor = Decimal(2) ** (2 * inputs.exponent + shift)
+        for row, value in zip(rows, solution):
+            weights[row] = scaled(value, factor)
+    return weights, clamps, largest
 
 
 def fixed_weights(result):
-    scale = 2.0 ** (result.exponent - 15)
-    return np.array([complex(*weight) for weight in result.weights]) * scale * solver.WEIGHT_SCALE
+    with decimal.localcontext(REFERENCE):
+        factor = Decimal(2) ** (result.exponent - 15) * Decimal(solver.WEIGHT_SCALE)
+        return [(real * factor, imag * factor) for real, imag in result.weights]
 
 
-def relative_error(result, clamp_floor, exact=False):
-    with np.errstate(all="ignore"):
-        reference = float_weights(result.inputs, clamp_floor, exact)[0]
-        norm = np.linalg.norm(reference)
-        if not np.isfinite(norm):
-            return math.inf
-        if norm == 0.0:
-            return float(np.linalg.norm(fixed_weights(result)) != 0.0)
-        return float(np.linalg.norm(fixed_weights(result) - reference) / norm)
+def relative_error(result, reference):
+    fixed = fixed_weights(result)
+    with decimal.localcontext(REFERENCE):
+        norm = magnitude(reference)
+        if norm == 0:
+            return float(magnitude(fixed) != 0)
+        return float(magnitude(map(difference, fixed, reference)) / norm)
+
+
+# Relative error of one carrier, or None and a note where it is not checked,
+# and the failures
+def check_result(result, clamp_floor, tolerance):
+    carrier = result.inputs.carrier
+    reference, clamps, largest_entry = reference_weights(result.inputs, clamp_floor)
+    failures = []
+    if clamps != result.clamps:
+        failures.append("carrier %d: %d clamps, the reference %d" % (carrier, result.clamps, clamps))
+
+    # An entry beyond the 16-bit format saturates in the solver, which then no
+    # longer follows the reference.
+    if largest_entry > 1:
+        note = "carrier {}: an entry of the reference reaches {:.2e} of full scale, weights not " \
+               "compared".format(carrier, largest_entry)
+        return None, note, failures
+
+    # A weight beyond the weight format must come out at its limit
+    with decimal.localcontext(REFERENCE):
+        largest = max(max(abs(value[0]), abs(value[1])) for value in reference)
+    if largest > WEIGHT_LIMIT:
+        full_scale = any(abs(part) >= 32767 for weight in result.weights for part in weight)
+        if result.exponent != solver.EXPONENT_MAX or not full_scale:
+            failures.append("carrier {}: reference reaches {:.2e}, beyond {:.2e}, but the weights "
+                            "stop below the limit".format(carrier, largest, WEIGHT_LIMIT))
+        note = "carrier %d: reference beyond the weight format, weights held to the limit" % carrier
+        return None, note, failures
+
+    error = relative_error(result, reference)
+    if error > tolerance:
+        failures.append("carrier %d: relative error %.2e above %.2e" % (carrier, error, tolerance))
+    return error, None, failures
+
+
+def check_results(results, clamp_floor, tolerance):
+    worst = 0.0
+    overall = 0.0
+    notes = []
+    failures = []
+    for result in results:
+        error, note, carrier_failures = check_result(result, clamp_floor, tolerance)
+        failures += carrier_failures
+        if error is None:
+            notes.append(note)
+        else:
+            worst = max(worst, error)
+            exact = reference_weights(result.inputs, clamp_floor, exact=True)[0]
+            overall = max(overall, relative_error(result, exact))
+    return worst, overall, notes, failures
 
 # ============================================================================
 # Event schedule
@@ -558,17 +646,9 @@ def check_case(directory, tolerance):
     if int(short) != config[3]:
         failures.append("history_short %d, config says %d" % (short, config[3]))
 
-    worst = 0.0
-    overall = 0.0
-    for results in updates:
-        for result in results:
-            worst = max(worst, relative_error(result, config[0]))
-            overall = max(overall, relative_error(result, config[0], exact=True))
-    if math.isinf(worst):
-        failures.append("floating-point reference overflows")
-    elif worst > tolerance:
-        failures.append("relative error %.2e above %.2e" % (worst, tolerance))
-    return name, worst, overall, clamps, failures
+    results = [result for results in updates for result in results]
+    worst, overall, notes, reference_failures = check_results(results, config[0], tolerance)
+    return name, worst, overall, clamps, notes, failures + reference_failures
 
 
 def main():
@@ -588,13 +668,13 @@ def main():
     worst = 0.0
     failed = 0
     for directory in cases:
-        name, error, overall, clamps, failures = check_case(directory, arguments.tolerance)
+        name, error, overall, clamps, notes, failures = check_case(directory, arguments.tolerance)
         worst = max(worst, error)
         verdict = "FAIL" if failures else "pass"
         print("%-10s %s  relative error %.2e  against exact covariance %.2e  clamps %d"
               % (name, verdict, error, overall, clamps))
-        for failure in failures:
-            print("           %s" % failure)
+        for line in notes + failures:
+            print("           %s" % line)
         failed += bool(failures)
     print("worst relative error %.2e over %d cases" % (worst, len(cases)))
     print("CHECK FAIL" if failed else "CHECK PASS")

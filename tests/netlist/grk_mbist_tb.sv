@@ -100,14 +100,7 @@ module grk_mbist_tb;
   localparam int  WAIT_LIMIT   = 64;
   localparam int  MACROS       = 14;
 
-  localparam logic [31:0] IDCODE = 32'h16B4B001;
   localparam logic [31:0] AXI_ID = 32'h47524B01;
-
-  localparam logic [3:0] IR_CAPTURE      = 4'b0001;
-  localparam logic [3:0] IR_IDCODE       = 4'b0001;
-  localparam logic [3:0] IR_BYPASS       = 4'b1111;
-  localparam logic [3:0] IR_MBIST_START  = 4'b1000;
-  localparam logic [3:0] IR_MBIST_STATUS = 4'b1010;
 
   localparam logic [11:0] REG_ID           = 12'h000;
   localparam logic [11:0] REG_CTRL         = 12'h004;
@@ -118,58 +111,8 @@ module grk_mbist_tb;
   localparam int STATUS_MBIST       = 2;
   localparam int STATUS_CORE_RESET  = 1;
 
-  // ==========================================================================
-  // Ports
-  // ==========================================================================
-
-  logic        clk = 1'b0;
-  logic        rst_n;
-  logic        dsp_valid;
-  logic        dsp_ready;
-  logic [23:0] dsp_data;
-  logic [4:0]  dsp_finger;
-  logic        dsp_carrier;
-  logic [3:0]  dsp_symbol;
-  logic        dsp_last;
-  logic        path_valid;
-  logic        path_ready;
-  logic [47:0] path_data;
-  logic        wgt_valid;
-  logic        wgt_ready;
-  logic [31:0] wgt_data;
-  logic [4:0]  wgt_index;
-  logic        wgt_carrier;
-  logic [5:0]  wgt_exponent;
-  logic        wgt_last;
-  logic        axi_aclk = 1'b0;
-  logic        axi_aresetn;
-  logic        s_axi_awvalid;
-  logic        s_axi_awready;
-  logic [11:0] s_axi_awaddr;
-  logic        s_axi_wvalid;
-  logic        s_axi_wready;
-  logic [31:0] s_axi_wdata;
-  logic [3:0]  s_axi_wstrb;
-  logic        s_axi_bvalid;
-  logic        s_axi_bready;
-  logic [1:0]  s_axi_bresp;
-  logic        s_axi_arvalid;
-  logic        s_axi_arready;
-  logic [11:0] s_axi_araddr;
-  logic        s_axi_rvalid;
-  logic        s_axi_rready;
-  logic [31:0] s_axi_rdata;
-  logic [1:0]  s_axi_rresp;
-  logic        tck = 1'b0;
-  logic        trst_n;
-  logic        tms;
-  logic        tdi;
-  logic        tdo;
-  logic        scan_en;
-  logic [7:0]  scan_in;
-  logic [7:0]  scan_out;
-
-  grk_top u_dut (.*);
+  `include "grk_netlist_ports.svh"
+  `include "grk_tap_driver.svh"
 
   // ==========================================================================
   // Clocks
@@ -225,55 +168,33 @@ module grk_mbist_tb;
   // TAP access
   // ==========================================================================
 
+  // update_cycle is the clk cycle count at the falling edge of tck in Update.
+  // One more Run-Test/Idle cycle follows every scan, with TDO checked at 0.
   longint fall_cycle;
-  int     tdo_active;
 
-  // TMS and TDI change on the falling edge and TDO is sampled on the rising one
-  task automatic tap_step(input logic mode, input logic data, output logic out);
-    @(negedge tck);
+  always @(negedge tck) begin
     fall_cycle = cycle;
-    tms        = mode;
-    tdi        = data;
-    @(posedge tck);
-    out = tdo;
-  endtask
+  end
 
-  // From Run-Test/Idle through one IR or DR scan back to Run-Test/Idle. TDO is
-  // checked at 0 in every state after the shift.
-  task automatic tap_scan(input bit instruction, input int length, input logic [31:0] data_in,
-                          output logic [31:0] data_out, output longint update_cycle);
-    logic out;
-    data_out = '0;
-    tap_step(1'b1, 1'b0, out);
-    if (instruction) begin
-      tap_step(1'b1, 1'b0, out);
-    end
-    tap_step(1'b0, 1'b0, out);
-    tap_step(1'b0, 1'b0, out);
-    for (int i = 0; i < length; i++) begin
-      tap_step(i == length - 1, data_in[i], out);
-      data_out[i] = out;
-    end
-    tap_step(1'b1, 1'b0, out);
-    tdo_active += (out !== 1'b0);
-    tap_step(1'b0, 1'b0, out);
+  task automatic tap_scan_idle(input bit instruction, input int length, input logic [31:0] data_in,
+                               output logic [31:0] data_out, output longint update_cycle);
+    tap_scan(instruction, length, data_in, data_out);
     update_cycle = fall_cycle;
-    tdo_active += (out !== 1'b0);
-    tap_step(1'b0, 1'b0, out);
-    tdo_active += (out !== 1'b0);
+    tap_step(1'b0, 1'b0);
+    tap_tdo_active += (tap_tdo !== 1'b0);
   endtask
 
   task automatic tap_instruction(input logic [3:0] code);
     logic [31:0] captured;
     longint      update_cycle;
-    tap_scan(1'b1, 4, {28'b0, code}, captured, update_cycle);
+    tap_scan_idle(1'b1, 4, {28'b0, code}, captured, update_cycle);
     check(captured[3:0] === IR_CAPTURE,
           $sformatf("IR captures %b, expected %b", captured[3:0], IR_CAPTURE));
   endtask
 
   task automatic tap_data(input int length, input logic [31:0] data_in, output logic [31:0] data_out,
                           output longint update_cycle);
-    tap_scan(1'b0, length, data_in, data_out, update_cycle);
+    tap_scan_idle(1'b0, length, data_in, data_out, update_cycle);
   endtask
 
   task automatic tap_idcode(input string when);
@@ -439,7 +360,6 @@ module grk_mbist_tb;
   logic [31:0] axi_status;
   logic [7:0]  tap_status;
   logic        request;
-  logic        ignored;
   longint      start_cycle;
   longint      done_cycle;
   longint      read_cycle;
@@ -448,32 +368,7 @@ module grk_mbist_tb;
 
   initial begin
     $timeformat(-9, 2, " ns", 12);
-    rst_n         = 1'b0;
-    axi_aresetn   = 1'b0;
-    trst_n        = 1'b0;
-    dsp_valid     = 1'b0;
-    dsp_data      = '0;
-    dsp_finger    = '0;
-    dsp_carrier   = 1'b0;
-    dsp_symbol    = '0;
-    dsp_last      = 1'b0;
-    path_valid    = 1'b0;
-    path_data     = '0;
-    wgt_ready     = 1'b1;
-    s_axi_awvalid = 1'b0;
-    s_axi_awaddr  = '0;
-    s_axi_wvalid  = 1'b0;
-    s_axi_wdata   = '0;
-    s_axi_wstrb   = '0;
-    s_axi_bready  = 1'b0;
-    s_axi_arvalid = 1'b0;
-    s_axi_araddr  = '0;
-    s_axi_rready  = 1'b0;
-    tms           = 1'b1;
-    tdi           = 1'b0;
-    scan_en       = 1'b0;
-    scan_in       = '0;
-    tdo_active    = 0;
+    inputs_at_rest();
 
     // Expected outcome
     expect_fail    = 1'b0;
@@ -505,13 +400,13 @@ module grk_mbist_tb;
     repeat (8) @(posedge axi_aclk);
 
     // IDCODE after Test-Logic-Reset, then the instruction codes
-    tap_step(1'b0, 1'b0, ignored);
+    tap_step(1'b0, 1'b0);
     tap_idcode("after trst_n");
     tap_bypass(IR_BYPASS);
     tap_bypass(4'b0000);
     tap_bypass(4'b0110);
-    repeat (5) tap_step(1'b1, 1'b0, ignored);
-    tap_step(1'b0, 1'b0, ignored);
+    repeat (5) tap_step(1'b1, 1'b0);
+    tap_step(1'b0, 1'b0);
     tap_idcode("after five TMS ones");
     tap_instruction(IR_IDCODE);
     tap_idcode("by its code");
@@ -584,7 +479,8 @@ module grk_mbist_tb;
     check(value[2:0] === axi_status[2:0],
           $sformatf("MBIST_STATUS reads %h after a second write of 1, was %h", value, axi_status));
 
-    check(tdo_active == 0, $sformatf("tdo not 0 outside Shift-IR and Shift-DR %0d times", tdo_active));
+    check(tap_tdo_active == 0, $sformatf("tdo not 0 outside Shift-IR and Shift-DR %0d times",
+                                         tap_tdo_active));
     if ($test$plusargs("mbist_fault=")) begin
       check(faults_armed == 1, $sformatf("%0d macros matched +mbist_fault", faults_armed));
     end

@@ -13,58 +13,8 @@ module grk_reset_tb;
   localparam int  CHECK_START  = 8;
   localparam int  IDLE_CYCLES  = 64;
 
-  // ==========================================================================
-  // Ports
-  // ==========================================================================
-
-  logic        clk = 1'b0;
-  logic        rst_n;
-  logic        dsp_valid;
-  logic        dsp_ready;
-  logic [23:0] dsp_data;
-  logic [4:0]  dsp_finger;
-  logic        dsp_carrier;
-  logic [3:0]  dsp_symbol;
-  logic        dsp_last;
-  logic        path_valid;
-  logic        path_ready;
-  logic [47:0] path_data;
-  logic        wgt_valid;
-  logic        wgt_ready;
-  logic [31:0] wgt_data;
-  logic [4:0]  wgt_index;
-  logic        wgt_carrier;
-  logic [5:0]  wgt_exponent;
-  logic        wgt_last;
-  logic        axi_aclk = 1'b0;
-  logic        axi_aresetn;
-  logic        s_axi_awvalid;
-  logic        s_axi_awready;
-  logic [11:0] s_axi_awaddr;
-  logic        s_axi_wvalid;
-  logic        s_axi_wready;
-  logic [31:0] s_axi_wdata;
-  logic [3:0]  s_axi_wstrb;
-  logic        s_axi_bvalid;
-  logic        s_axi_bready;
-  logic [1:0]  s_axi_bresp;
-  logic        s_axi_arvalid;
-  logic        s_axi_arready;
-  logic [11:0] s_axi_araddr;
-  logic        s_axi_rvalid;
-  logic        s_axi_rready;
-  logic [31:0] s_axi_rdata;
-  logic [1:0]  s_axi_rresp;
-  logic        tck = 1'b0;
-  logic        trst_n;
-  logic        tms;
-  logic        tdi;
-  logic        tdo;
-  logic        scan_en;
-  logic [7:0]  scan_in;
-  logic [7:0]  scan_out;
-
-  grk_top u_dut (.*);
+  `include "grk_netlist_ports.svh"
+  `include "grk_tap_driver.svh"
 
   // ==========================================================================
   // Clocks
@@ -139,31 +89,9 @@ module grk_reset_tb;
       x_input = "";
     end
 
-    rst_n         = 1'b0;
-    axi_aresetn   = 1'b0;
-    trst_n        = 1'b0;
-    dsp_valid     = 1'b0;
-    dsp_data      = '0;
-    dsp_finger    = '0;
-    dsp_carrier   = 1'b0;
-    dsp_symbol    = '0;
-    dsp_last      = 1'b0;
-    path_valid    = 1'b0;
-    path_data     = '0;
-    wgt_ready     = 1'b1;
-    s_axi_awvalid = 1'b0;
-    s_axi_awaddr  = '0;
-    s_axi_wvalid  = 1'b0;
-    s_axi_wdata   = '0;
-    s_axi_wstrb   = '0;
-    s_axi_bready  = 1'b1;
-    s_axi_arvalid = 1'b0;
-    s_axi_araddr  = '0;
-    s_axi_rready  = 1'b1;
-    tms           = 1'b1;
-    tdi           = 1'b0;
-    scan_en       = 1'b0;
-    scan_in       = '0;
+    inputs_at_rest();
+    s_axi_bready = 1'b1;
+    s_axi_rready = 1'b1;
 
     case (x_input)
       "":            ;
@@ -219,26 +147,9 @@ module grk_reset_tb;
     @(posedge axi_aclk);
   endtask
 
-  task automatic tap_step(input logic mode, input logic data, output logic out);
-    @(negedge tck);
-    tms = mode;
-    tdi = data;
-    @(posedge tck);
-    out = tdo;
-  endtask
-
   task automatic tap_idcode(output logic [31:0] code);
-    logic out;
-    tap_step(1'b0, 1'b0, out);
-    tap_step(1'b1, 1'b0, out);
-    tap_step(1'b0, 1'b0, out);
-    tap_step(1'b0, 1'b0, out);
-    for (int i = 0; i < 32; i++) begin
-      tap_step(i == 31, 1'b0, out);
-      code[i] = out;
-    end
-    tap_step(1'b1, 1'b0, out);
-    tap_step(1'b0, 1'b0, out);
+    tap_step(1'b0, 1'b0);
+    tap_scan(1'b0, 32, '0, code);
   endtask
 
   // ==========================================================================
@@ -272,7 +183,7 @@ module grk_reset_tb;
       failures++;
       $display("reset-sim: ID reads %h", id);
     end
-    if (idcode !== 32'h16B4B001) begin
+    if (idcode !== IDCODE) begin
       failures++;
       $display("reset-sim: IDCODE reads %h", idcode);
     end
