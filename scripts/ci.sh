@@ -59,6 +59,9 @@ record early $?
 make pivot-sim > "$LOGS/pivot.log" 2>&1
 record pivot $?
 
+python3 model/grk_model.py --check > "$LOGS/model.log" 2>&1
+record model $?
+
 wait "$equivalence_pid"
 record equivalence $?
 
