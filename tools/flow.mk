@@ -71,7 +71,7 @@ STAGE_INPUTS_cts       := flow/config_cts.mk flow/cts_gates.tcl flow/cts_post.tc
 STAGE_INPUTS_clocks    := flow/clock_report.tcl
 STAGE_INPUTS_route     := flow/config_route.mk flow/route_global.tcl flow/route_detail.tcl
 STAGE_INPUTS_eco       := flow/eco.tcl
-STAGE_INPUTS_handoff   := flow/handoff.tcl flow/scan_chains.tcl
+STAGE_INPUTS_handoff   := flow/handoff.tcl flow/handoff_sdc.tcl flow/handoff_sdc.py flow/scan_chains.tcl
 STAGE_INPUTS_picture   := flow/picture.tcl
 
 .DELETE_ON_ERROR:
@@ -266,19 +266,36 @@ gds: $(SIGNOFF_DIR)/synth/grk.v $(SIGNOFF_DIR)/final/grk.def $(SIGNOFF_DIR)/fina
 # Hand-off views
 # ============================================================================
 
-# Timing models are written in one session a corner, so no view takes
-# another corner's delays. The abstract, the parasitics and the scan chains
-# come from the first session.
+# The parasitics and the reference registers of the port budgets come from
+# OpenROAD's extraction and timer, which sign-off runs too: laypnr's
+# extraction gave a sixth of their resistance, and its arrival helper chose
+# other registers. Timing models are written in one laypnr session a corner,
+# so no view takes another corner's delays. The abstract, the netlist and the
+# scan chains come from the slow session.
+HANDOFF_WORK := $(FLOW_BUILD)/handoff
+
 $(STAGE_DIR)/handoff.done: $(STAGE_DIR)/handoff.key $(STAGE_DIR)/final.done
-	rm -rf $(HANDOFF_DIR)
-	mkdir -p $(HANDOFF_DIR)/lib $(HANDOFF_DIR)/sdc
+	rm -rf $(HANDOFF_DIR) $(HANDOFF_WORK)
+	mkdir -p $(HANDOFF_DIR)/lib $(HANDOFF_WORK)
+	cd $(ORFS_RESULTS) && $(SESSION_ENV) GRK_STEP=parasitics GRK_DEF=6_final.def GRK_OUT=$(HANDOFF_DIR) \
+	  $(OPENROAD) -exit -threads 1 $(CURDIR)/flow/handoff.tcl > $(ORFS_LOGS)/handoff_parasitics.log 2>&1
+	cd $(ORFS_RESULTS) && for mode in $(MODES); do \
+	  for corner in $(CORNERS); do \
+	    $(SESSION_ENV) GRK_MODE=$$mode GRK_CORNER=$$corner GRK_DEF=6_final.def \
+	      GRK_SPEF=$(HANDOFF_DIR)/spef/grk_$$corner.spef GRK_ARRIVALS=$(HANDOFF_WORK)/$${mode}_$$corner.tsv \
+	      $(OPENROAD) -exit -threads 1 $(CURDIR)/flow/handoff_sdc.tcl \
+	      > $(ORFS_LOGS)/handoff_sdc_$${mode}_$$corner.log 2>&1 & \
+	  done; \
+	  status=0; for job in $$(jobs -p); do wait $$job || status=1; done; \
+	  test $$status -eq 0 || exit 1; \
+	done
+	$(PYTHON) flow/handoff_sdc.py --root $(CURDIR) --arrivals $(HANDOFF_WORK) --out $(HANDOFF_DIR)/sdc \
+	  --summary $(ORFS_REPORTS)/handoff_references.tsv --modes $(MODES) --corners $(CORNERS)
 	cd $(ORFS_RESULTS) && for corner in $(CORNERS); do \
-	  $(SESSION_ENV) GRK_CORNER=$$corner GRK_DB=6_final.odb GRK_OUT=$(HANDOFF_DIR) \
+	  $(SESSION_ENV) GRK_STEP=views GRK_CORNER=$$corner GRK_DB=6_final.odb GRK_OUT=$(HANDOFF_DIR) \
 	    $(LAYPNR) -exit -threads $(FLOW_THREADS) $(CURDIR)/flow/handoff.tcl \
 	    > $(ORFS_LOGS)/handoff_$$corner.log 2>&1 || exit 1; \
 	done
-	cp $(SDC_FILES) $(HANDOFF_DIR)/sdc/
-	cp $(ORFS_RESULTS)/6_final.v $(HANDOFF_DIR)/grk.v
 	touch $@
 
 $(HANDOFF_DIR)/grk.gds: $(SIGNOFF_DIR)/final/grk.gds $(STAGE_DIR)/handoff.done
