@@ -16,7 +16,7 @@ FINAL_ODB := $(ORFS_RESULTS)/6_final.odb
 # Targets
 # ============================================================================
 
-.PHONY: all ci cases checks signoff picture mbist-power drc-extra
+.PHONY: all ci cases checks signoff picture mbist-power drc-extra views
 
 all: gds handoff
 
@@ -38,6 +38,17 @@ checks: gds
 	$(PYTHON) scripts/check_floorplan.py $(FINAL_DEF) --settings flow/config.mk
 	$(PYTHON) scripts/scan_wirelength.py $(FINAL_DEF)
 	$(MAKE) mbist-power
+	$(MAKE) views
+
+# Hand-off views read back in a fresh timing session against sign-off's
+# timing of the same layout, and the abstract against the GDS and the models
+VIEWS_PYTHON ?= $(or $(PYTHON_EXE),$(PYTHON))
+VIEWS_WORK   ?= build/views
+
+views: handoff
+	$(VIEWS_PYTHON) scripts/check_views.py --views $(HANDOFF_DIR) --signoff build/signoff/grk \
+	  --work $(VIEWS_WORK) --kit-dir $(KIT_DIR) --sram-dir $(SRAM_DIR) --stream-map $(KIT_DIR)/sg13g2.map \
+	  --macros $(MACROS) --modes $(MODES) --corners $(CORNERS) --jobs 4
 
 # Power and static drop with the MBIST run as the workload, in mode mbist.
 # The sign-off configuration keeps the update workload, which draws more.
