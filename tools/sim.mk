@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------------
 # sim.mk
-# Reset, scan shift, MBIST and pivot loop simulations with Poppy
+# Reset, scan, MBIST, pivot-loop and lane-count simulations with Poppy
 # ----------------------------------------------------------------------------
 
 POPPY       ?= poppy
@@ -21,7 +21,7 @@ SRAM_MODELS := $(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
 RESET_SIM_ARGS ?=
 SCAN_BREAK     ?=
 
-.PHONY: reset-sim scan-sim mbist-sim pivot-sim
+.PHONY: reset-sim scan-sim mbist-sim pivot-sim lanes-sim
 
 # ============================================================================
 # Four-state reset simulation of the RTL
@@ -147,4 +147,42 @@ pivot-sim:
 	grep -E "BENCH|pivot-loop: (PASS|FAIL|[0-9])" $(SIM_DIR)/pivot/sim.log; \
 	grep -q "pivot-loop: PASS" $(SIM_DIR)/pivot/sim.log || status=1; \
 	echo "pivot-sim: exit $$status after $$(( $$(date +%s) - start )) s"; \
+	exit $$status
+
+# ============================================================================
+# MAC array phase cycles at each lane count
+# ============================================================================
+
+# The workload run of the bench with LANES rewritten in a build copy of the
+# package, and the array and pivot-loop monitors bound. The pivot limit is
+# raised so that a lane count that misses 10 cycles still reports its loop.
+# Run on a bad input: LANES_LIST=5, which the lane counter cannot address.
+LANES_LIST        ?= 2 3 4
+LANES_PIVOT_LIMIT ?= 16
+
+lanes-sim:
+	@status=0; \
+	for lanes in $(LANES_LIST); do \
+	  dir=$(SIM_DIR)/lanes/$$lanes; mkdir -p $$dir; \
+	  sed -E "s/(localparam int LANES +=) [0-9]+;/\1 $$lanes;/" rtl/grk_pkg.sv > $$dir/grk_pkg.sv; \
+	  grep -Eq "localparam int LANES += $$lanes;" $$dir/grk_pkg.sv \
+	    || { echo "lanes-sim: LANES not found in rtl/grk_pkg.sv"; exit 1; }; \
+	  $(PYTHON) -c 'import json, sys, tomllib; design = json.load(open("$(DESIGN_JSON)")); \
+	    signoff = tomllib.load(open("$(SIGNOFF_TOML)", "rb")); bench = design["bench"]; \
+	    models = [path for macro in signoff["macro"] for path in macro["model"]]; \
+	    files = list(dict.fromkeys(design["files"] + models + bench["files"] \
+	    + ["tb/grk_mac_array_monitor.sv", "tb/grk_pivot_monitor.sv"])); \
+	    files = [sys.argv[1] if path == "rtl/grk_pkg.sv" else path for path in files]; \
+	    print("\n".join(["-DFUNCTIONAL"] + ["+incdir+" + folder for folder in (design.get("inc") or []) + (bench.get("inc") or [])] \
+	    + "$(CELL_MODELS)".split() + files))' $$dir/grk_pkg.sv > $$dir/files.f; \
+	  start=$$(date +%s); \
+	  $(POPPY) sim -f $$dir/files.f --top $$($(PYTHON) -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["bench"]["top"])') \
+	    --seed $(SIM_SEED) --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) --cache $$dir/cache \
+	    +test=workload +pivot_limit=$(LANES_PIVOT_LIMIT) > $$dir/sim.log 2>&1; run=$$?; \
+	  grep -E "ERROR|Error|error" $$dir/sim.log | head -10; \
+	  grep -E "FIGURE|BENCH|array-cycles: .* update 1 |pivot-loop: (PASS|FAIL)" $$dir/sim.log; \
+	  grep -q "BENCH PASS" $$dir/sim.log && grep -q "array-cycles: lanes $$lanes update 2 .* total" $$dir/sim.log || run=1; \
+	  echo "lanes-sim: $$lanes lanes, exit $$run after $$(( $$(date +%s) - start )) s"; \
+	  [ $$run -eq 0 ] || status=1; \
+	done; \
 	exit $$status
