@@ -251,11 +251,13 @@ findings are entered below.
        now says so.
      - ``test=tap`` and ``test=mbist_fault``
    * - DR27
-     - A W1C clear lasted two core cycles, so an event in the second cycle was lost.
+     - A W1C clear lasted two core cycles, so an event that set the bit in the first
+       of them was cleared again by the second.
      - minor
      - The clear acts in its first core cycle only.
-     - Not reached by a bench run: the bench cannot place an event in one core cycle
-       of a register write; shown by reasoning on the sequencer's sticky logic
+     - ``test=axi`` (a despread error at 13 timings against a read and a W1C of
+       STATUS; it fails with the two-cycle clear restored in a copy of the
+       sequencer)
 
 4 Findings of the implementation checks
 =======================================

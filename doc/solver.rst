@@ -298,8 +298,8 @@ Cycle  Register stage
 =====  ==========================================================================
 
 Each further lane of a group adds one cycle, so the loop is 10 cycles at
-three lanes and 11 at four. A unit bench of the array, which is not kept in
-the repository, timed every column. The
+three lanes and 11 at four, as the pivot-loop monitor measured at every lane
+count in the runs below. The
 reciprocal register is loaded 5 cycles after D\ :sub:`j` in every column,
 and the first lane product follows the issue of a group by 3 cycles. In the
 test cases the lanes never wait for a reciprocal. Alternating the carriers
@@ -307,17 +307,23 @@ hides the loop in every column, and in the last columns the read of the
 pivot column from the banks sets the pace, so that the first lane product
 follows D\ :sub:`j` by 14 cycles at the least.
 
-The cycle counts of the phases were measured with that unit bench, from
-``upd_start`` to ``mac_done``, with a new vector ready 84 cycles after each
-release and one noise entry per cycle. They are given in the table below.
+The cycle counts of the phases are measured by ``make lanes-sim``, which runs
+the workload test of the testbench with ``LANES`` set in a build copy of the
+package and a monitor bound to the array. The monitor counts from
+``upd_start`` to ``mac_done``. The factorization begins with the first step
+wait and the substitution with the wait before the first pass. The vectors
+and noise entries come from the pulse builder, which leaves the array waiting
+232 cycles for vectors and 48 for noise entries in each update at every lane
+count. The weights are bit exact at every lane count. The figures below are
+from the RTL of commit 67d2347.
 
 =================================  ===========  ===========  ===========
 Phase                              2 lanes      3 lanes      4 lanes
 =================================  ===========  ===========  ===========
-Accumulation and noise passes      8,300        6,124        5,036
-Factorization                      4,581        3,489        2,979
-Substitution and weights           2,133        2,117        2,067
-Total                              15,014       11,730       10,082
+Accumulation and noise passes      8,333        6,157        5,069
+Factorization                      4,560        3,468        2,958
+Substitution and weights           2,155        2,139        2,089
+Total                              15,048       11,764       10,116
 =================================  ===========  ===========  ===========
 
 10 Structure and area
@@ -384,4 +390,5 @@ shows little slack (0.12 ns at 7.14 ns). Synthesized for a 6.84 ns clock,
 same area, which gives the margin of the array at 7.14 ns.
 
 The pivot loop is 9 cycles at two lanes as listed in section 9, and an
-update takes 15,014 cycles at two lanes, 11,730 at three and 10,082 at four.
+update takes 15,048 cycles in the array at two lanes, 11,764 at three and
+10,116 at four.

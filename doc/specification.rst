@@ -247,11 +247,11 @@ acceptance of its 56th weight. A record set that arrives early waits for the upd
 before it, and that wait is not part of the update's own time. The limit is 17,000
 cycles at two lanes, against 12,000 at three and 10,000 at four.
 
-The work of an update was timed phase by phase on a unit bench of the MAC array,
-from ``upd_start`` to ``mac_done``, with a new vector ready 84 cycles after each
-release and one noise entry a cycle (Solver, section 9). The figures are listed below
-for the implemented two lanes and, from the same bench, for three and four. That
-bench is not kept in the repository, so the phase figures cannot be rerun from it.
+The work of an update is timed phase by phase in the MAC array, from ``upd_start``
+to ``mac_done``, by a monitor bound to the array in the testbench's workload run
+(Solver, section 9). ``make lanes-sim`` repeats that run with ``LANES`` at 2, 3 and 4
+in a build copy of the package, and the weights are bit exact at each. The figures
+below are from the RTL of commit 67d2347.
 
 .. list-table::
    :header-rows: 1
@@ -262,29 +262,45 @@ bench is not kept in the repository, so the phase figures cannot be rerun from i
      - 3 lanes
      - 4 lanes
    * - Accumulation and noise passes, both carriers
-     - 8,300
-     - 6,124
-     - 5,036
+     - 8,333
+     - 6,157
+     - 5,069
    * - Factorization, carriers in alternation
-     - 4,581
-     - 3,489
-     - 2,979
+     - 4,560
+     - 3,468
+     - 2,958
    * - Substitutions and weight writes
-     - 2,133
-     - 2,117
-     - 2,067
+     - 2,155
+     - 2,139
+     - 2,089
    * - Total, ``upd_start`` to ``mac_done``
-     - 15,014
-     - 11,730
-     - 10,082
+     - 15,048
+     - 11,764
+     - 10,116
 
-The testbench's workload run measures 15,169 cycles at two lanes, as defined above
-(section 12.2), 89% of the limit. The difference of 155 cycles from the array's own
-time includes the parameter scaling before ``upd_start`` and the stream of the full
-weight bank after ``mac_done``. Adding the same 155 cycles to the unit bench's figures
-gives about 11,900 cycles at three lanes against 12,000, and about 10,240 at four,
-which would miss the limit of 10,000. These two figures are estimates, since only
-two lanes have been run at the top level.
+The update time as defined above (section 12.2) is given in the next table, from the
+same runs, with its margin to the limit. Only two lanes are implemented.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - Update time
+     - 2 lanes
+     - 3 lanes
+     - 4 lanes
+   * - Measured, cycles
+     - 15,169
+     - 11,885
+     - 10,237
+   * - Margin, cycles
+     - 1,831
+     - 115
+     - -237
+
+The 121 cycles beyond the array's own time, the same at every lane count, are the
+parameter scaling before ``upd_start`` and the stream of the full weight bank after
+``mac_done``. Four lanes would miss their limit.
 
 Accumulation is the largest phase. The pulse builder needs 84 cycles for a vector,
 less than the array spends on one at any lane count, so only the first vector of each
