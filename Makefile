@@ -70,10 +70,13 @@ drc-extra: gds
 	signoff run $(DRC_EXTRA)/grk.toml --only drc -j 8 --out build/signoff/grk_drc_extra
 
 # Everything from a clean checkout, then the sign-off command and the checks.
-# A check that fails is reported and the others still run.
+# A check that fails is reported and the others still run. SIGNOFF_FLAGS can
+# add --release.
+SIGNOFF_FLAGS ?=
+
 signoff: gds handoff
 	status=0; \
-	signoff run signoff/grk.toml || status=1; \
+	signoff run signoff/grk.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k checks || status=1; \
 	exit $$status
 
