@@ -10,243 +10,752 @@ Ataraxy-GRK integration notes
 1 Block
 =======
 
-Ataraxy-GRK is handed over as one flat hard block, ``grk_top``, in IHP SG13G2, with
-signals on Metal2 to Metal5 and its supply on TopMetal2. It sits between the
-despreader on its west edge and the combiner on its east edge, and takes the
-register port, the TAP and scan on its south edge. The die is 2,418.08 x 1,732.34 um
-(Ataraxy-GRK specification, section 10.1). Its function, clocks and test are given in
-the document Ataraxy-GRK specification, and its ports and registers in Ataraxy-GRK
-interface. These notes give what the chip must provide around the block.
+Ataraxy-GRK is delivered as one flat hard block, ``grk_top``, in IHP SG13G2, with a
+die of 2,420.96 x 1,736.12 um. It takes despreads and path records on its west
+edge, returns the weights on its east edge, and has the register port, the TAP and
+the scan ports on its south edge. The north edge carries no signal. Its function is
+given in the Ataraxy-GRK specification, and its ports, registers and ordering rules
+in the Ataraxy-GRK interface. These notes give what the chip must provide and
+respect around the block.
 
-2 Clocks
-========
+All views and figures in these notes come from layout run 27, built at commit
+404ba8a from the RTL frozen at commit 67d2347, unless another source is named. Its
+timing, clock, power and drop figures come from the partial sign-off run with
+``--record`` on layout run 27 (commit 404ba8a), which ran the design, size,
+placement, bench, slack, power, static IR, clocks and routing checks and passed
+them all. No whole sign-off run has been made on this layout, so the block is not
+signed off (section 9).
 
-The block has three clock pins, listed below with what the block's constraints
-assume about each.
+2 Views and corners
+===================
+
+``make handoff`` writes the views from the final database into
+``build/grk/handoff/``. They are listed below.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 18 68
+   :widths: 16 34 50
+
+   * - View
+     - File
+     - Content
+   * - Layout
+     - ``grk.gds``
+     - full layout with the 14 SRAM macros merged
+   * - Abstract
+     - ``grk.lef``
+     - outline, 268 pins, and an obstruction on all layers from Metal1 to
+       TopMetal2 over the whole die
+   * - Timing models
+     - ``lib/grk_slow.lib``, ``lib/grk_typ.lib``, ``lib/grk_fast.lib``
+     - interface timing of the func mode, one model a corner
+   * - Netlist
+     - ``grk.v``
+     - Verilog of the routed design with the scan chains stitched and the five
+       antenna diodes, without fillers or supply connections
+   * - Parasitics
+     - ``spef/grk_slow.spef``, ``spef/grk_typ.spef``, ``spef/grk_fast.spef``
+     - extracted parasitics of the routed design, one file a corner
+   * - Constraints
+     - ``sdc/grk_func.sdc``, ``sdc/grk_shift.sdc``, ``sdc/grk_capture.sdc``,
+       ``sdc/grk_mbist.sdc``
+     - one file a mode, each complete in itself (section 3)
+   * - Scan chains
+     - ``grk_scan_chains.def``
+     - the eight chains in shift order (section 8.1)
+
+The corners are listed below. Sign-off timed setup and hold at all three corners in
+all modes, and the last column gives the check that each corner limits. The kit has
+no fast view of the SRAM macros at -40 C, so the fast corner combines cells at -40 C
+with macros at -55 C, as sign-off does.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 22 42
+
+   * - Corner
+     - Standard cells
+     - SRAM macros
+     - Limiting check
+   * - slow
+     - 1.08 V, 125 C
+     - 1.08 V, 125 C
+     - setup, clock insertion delay
+   * - typ
+     - 1.20 V, 25 C
+     - 1.20 V, 25 C
+     - power and static IR drop
+   * - fast
+     - 1.32 V, -40 C
+     - 1.32 V, -55 C
+     - hold
+
+The parasitics are extracted once with the kit's rules, which hold the nominal
+process only. The slow and fast files carry its capacitance times 1.12 and 0.88 and
+its resistance unchanged, as the sign-off extraction does. The parasitics name the
+pins of the antenna diodes, so the netlist keeps the diodes. Each timing model was
+written from the delivered func constraints and its corner's parasitics, without the
+assumed port drivers, so the chip's drivers set the slews at the inputs. The scan
+ports are held constant in that mode and carry no timing arc in the models. Analyses
+of the shift, capture and mbist modes therefore read the netlist, the parasitics and
+the mode's constraint file.
+
+3 Constraints
+=============
+
+3.1 Modes
+---------
+
+Each mode has one constraint file that creates all clocks and holds the case
+analysis, the port environment, the budgets and the exceptions of that mode. It
+sources no other file. A mode is analysed alone, in a separate session or scene,
+because the four files create the same clocks with different periods. The modes are
+listed below with the values held by case analysis and the chip-level analysis each
+one serves.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 11 22 39 28
+
+   * - Mode
+     - Clocks (ns)
+     - Held by case analysis
+     - Chip-level analysis
+   * - ``func``
+     - ``clk`` 7.14, ``axi_aclk`` 14.28, ``tck`` 50
+     - scan mode 0, ``scan_en`` and ``scan_in`` 0, ``*_BIST_EN`` and
+       ``*_BIST_MEN`` of all macros 0
+     - functional operation
+   * - ``shift``
+     - ``clk`` and ``axi_aclk`` 40 with the same edges, ``tck`` 50
+     - scan mode 1, ``scan_en`` free
+     - scan shift at 25 MHz
+   * - ``capture``
+     - ``clk`` 7.14, ``axi_aclk`` 14.28, ``tck`` 50
+     - scan mode 1, ``scan_en`` and ``scan_in`` 0
+     - scan capture at 140 MHz
+   * - ``mbist``
+     - ``clk`` 7.14, ``axi_aclk`` 14.28, ``tck`` 50
+     - scan mode 0, ``scan_en`` and ``scan_in`` 0, ``A_MEN`` and ``B_MEN`` of
+       all macros 0
+     - MBIST run through the TAP
+
+Scan mode is held on the output of the TAP's scan-mode register
+(``u_tap.scan_mode``), and the macro enables on the pins of the 14 macros. These
+pins lie inside the block, so the case analysis acts only where the block's netlist
+is read. In shift ``scan_en`` is left free, so the shift and the capture paths are
+both timed at 40 ns.
+
+3.2 Clocks at the boundary
+--------------------------
+
+The block has three clock pins, listed below with the mean clock arrival at the
+block's port registers, from the pin to the register clock pins, at each corner.
+The arrivals are those of the sign-off clocks check in the partial sign-off run with
+``--record`` on layout run 27 (commit 404ba8a), and all modes give the same
+arrivals.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 38 12 12 12
 
    * - Pin
-     - Period
-     - Assumed at the pin
+     - Period, func
+     - Relation
+     - slow
+     - typ
+     - fast
    * - ``clk``
      - 7.14 ns
-     - core clock, 0.21 ns setup and 0.05 ns hold uncertainty
+     - reference
+     - 1.868 ns
+     - 1.198 ns
+     - 0.812 ns
    * - ``axi_aclk``
      - 14.28 ns
-     - ``clk`` divided by 2 outside the block, every rising edge aligned with a rising
-       edge of ``clk``
+     - ``clk`` divided by 2, rising edges aligned at the pins
+     - 1.993 ns
+     - 1.256 ns
+     - 0.855 ns
    * - ``tck``
      - 50 ns
      - asynchronous to both
+     - 0.306 ns
+     - 0.199 ns
+     - 0.140 ns
 
-The block's constraints declare ``axi_aclk`` as a clock generated from ``clk`` by a
-division by 2, with no offset between the rising edges at the two pins. Inside the
-block the ``axi_aclk`` tree is built to the core tree's mean insertion delay, so the
-edges stay aligned at the registers. Every path between the register file and the
-core is timed as a synchronous path with no synchronizer, so the chip must deliver
-the two clocks with their rising edges aligned at the pins. An offset between the
-pins is covered only by the clock uncertainty and must be added to it when the chip
-is timed.
+``axi_aclk`` is declared as a clock generated from the ``clk`` pin at the
+``axi_aclk`` pin, divided by 2 with no offset. All paths between the register file
+and the core are timed as synchronous paths, with no synchronizer, so the chip must
+deliver the two clocks with each rising edge of ``axi_aclk`` on a rising edge of
+``clk`` at the pins. Sign-off times these paths with no offset between the pins.
+The setup and hold reports of the partial sign-off run on layout run 27 list the
+worst paths of each path group in every mode and corner, and no path between
+``clk`` and ``axi_aclk`` is among them. The offset that the block tolerates is
+therefore not available from sign-off, and these notes give no figure for it. The
+chip must time the crossing paths with its actual offset between the pins, from the
+delivered netlist, parasitics and func constraints (section 2), for example as a
+source latency of ``axi_aclk``. The timing models cannot be used for this, because
+the crossing paths lie inside the block. In shift the tester drives ``clk`` and
+``axi_aclk`` alike at 40 ns with the same edges, so the chip's divider must be
+bypassed or both pins driven from the tester.
 
-The core clock's insertion delay inside the block is at most 3.0 ns and its skew at
-most 0.6 ns at the slow corner. The implemented tree has an insertion delay of about
-2.1 ns and a skew of about 0.3 ns there, with placement parasitics (specification,
-section 9). The despreader and the combiner are expected to balance their trees to
-the block's insertion delay, which the hand-off Liberty model gives for each corner.
+The core clock tree has an insertion delay of 1.959 ns and a skew of 0.435 ns at the
+slow corner with the late derate, against the specification's 3.0 ns and 0.6 ns.
+These figures come from the project's clock report on the extracted final database
+of layout run 27 (commit 404ba8a), which ``make gds`` writes for each mode, and all
+modes give the same figures. The despreader and the combiner must be balanced to
+the ``clk`` arrival of the table above, because the port budgets count from it.
 
-In scan shift the tester drives ``clk`` and ``axi_aclk`` alike at 40 ns with the same
-edges, so the chip's divider must be bypassed or both pins driven from the tester.
-In scan capture and MBIST the functional relation of the two clocks applies.
+3.3 Port budgets
+----------------
 
-3 Resets
-========
-
-Each clock domain has its own reset pin. The minimum pulse widths are listed below.
-``rst_n`` and ``axi_aresetn`` are synchronized inside the block on both edges, so
-their clocks must run while they are asserted.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 18 34 48
-
-   * - Pin
-     - Minimum low time
-     - Condition
-   * - ``rst_n``
-     - 4 ``clk`` cycles (28.6 ns)
-     - ``clk`` running
-   * - ``axi_aresetn``
-     - 2 ``axi_aclk`` cycles (28.6 ns)
-     - ``axi_aclk`` running
-   * - ``trst_n``
-     - 50 ns
-     - asynchronous, needs no clock
-
-The three resets can be asserted and released in any order, and each can be used
-alone. A domain leaves reset two of its clock cycles after its pin rises. ``trst_n``
-must be asserted at power-up, because it is the only reset of the scan-mode register.
-Without it the block can power up in scan mode, with its macros disabled.
-
-A pulse-table write through the register port is answered only after the core has
-performed it. It therefore waits while ``rst_n`` holds the core in reset, during MBIST,
-and while an update reads the table (up to about 15,000 core cycles, 107 us). Software
-should load the table before it enables updates, or accept that wait.
-
-``rst_n`` reaches the reset synchronizer as an asynchronous input, bounded to one core
-period of delay from the pin. ``axi_aresetn`` is timed against ``axi_aclk`` with the
-register port's budget, and ``trst_n`` against ``tck`` with the TAP's budget.
-
-4 Scan-mode procedure
-=====================
-
-Scan mode is set through the TAP and is a static signal for timing. The test
-controller must follow the steps below.
-
-#. Stop ``clk`` and ``axi_aclk``.
-#. Through the TAP, load the instruction SCAN_MODE (0b1001), shift a 1 into its data
-   register and pass Update-DR.
-#. Hold ``rst_n`` and ``axi_aresetn`` high for shift, because in scan mode they drive
-   the internal resets directly.
-#. Shift with ``scan_en`` at 1 at 25 MHz, with ``clk`` and ``axi_aclk`` driven alike.
-   Capture with ``scan_en`` at 0 at 140 MHz, with ``axi_aclk`` at half that rate.
-#. To leave scan mode, stop ``clk`` and ``axi_aclk``, then write 0 to SCAN_MODE or
-   assert ``trst_n``.
-#. Reset the core and the register file through ``rst_n`` and ``axi_aresetn``
-   before functional use, because the patterns leave every register in an arbitrary
-   state.
-
-Outside the scan modes ``scan_en`` and ``scan_in[7:0]`` must be held at 0, since the
-functional and MBIST timing assumes them constant. ``scan_out[7:0]`` is 0 outside scan
-mode. The registers at the SRAM read pins capture unknown values in capture, and the
-patterns must mask them. The scan-chain definition lists, for each of the eight
-chains, its registers and lockup latches in shift order.
-
-5 Pins
-======
-
-Signal pins lie on three edges, as listed below. The north edge carries no signal.
+Each budget is the external delay, the part of the period that the adjacent block
+takes outside the block's pins. It counts from the clock arrival at the block's port
+registers (section 3.2). The constraint file gives it as the clock pin of one
+register or latch a clock, taken on the final layout as the one whose arrival lies
+nearest the mean at every corner, and names that pin as the reference pin of each
+delay. The minimum delays are 0, and the backward signal of each stream has the
+budget of its forward signals. The budgets are listed below.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 10 12 66
-
-   * - Edge
-     - Pins
-     - Layer
-     - Ports
-   * - West
-     - 87
-     - Metal3
-     - ``dsp_*`` in a window from 200 um to 10 um below the despread-bank stack,
-       ``path_*`` beside the strip of the pulse-table stack
-   * - East
-     - 47
-     - Metal3
-     - ``wgt_*`` beside the strip of the weight-bank stack
-   * - South
-     - 132
-     - Metal2
-     - ``clk`` within 20 um of the axis of the channel between the covariance banks
-       and ``rst_n`` within 60 um of it, and ``axi_aclk``, ``axi_aresetn``,
-       ``s_axi_*``, the TAP and scan along the rest of the edge
-
-The exact pin positions are in the hand-off LEF. The port budgets of section 6.3 of
-the specification count from the mean clock arrival at the block's registers. They
-are listed below. The backward signal of each stream has the budget of
-its forward signals.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 36 16 48
+   :widths: 34 14 16 16 20
 
    * - Ports
      - Clock
-     - Budget inside the block, of the period
+     - Input delay, max
+     - Output delay, max
+     - Modes
    * - ``dsp_*``
      - ``clk``
-     - 2.9 ns in and out of 7.14 ns
+     - 2.9 ns
+     - 2.9 ns
+     - all
    * - ``path_*``
      - ``clk``
-     - 3.9 ns in and out of 7.14 ns
+     - 3.9 ns
+     - 3.9 ns
+     - all
    * - ``wgt_*``
      - ``clk``
-     - 2.5 ns in and out of 7.14 ns
+     - 2.5 ns
+     - 2.5 ns
+     - all
    * - ``s_axi_*``, ``axi_aresetn``
      - ``axi_aclk``
-     - 6.4 ns in and out of 14.28 ns
+     - 6.4 ns
+     - 6.4 ns
+     - all
    * - ``tms``, ``tdi``, ``trst_n``, ``tdo``
      - ``tck``
-     - 20 ns in and out of 50 ns
-   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - 20 ns
+     - 20 ns
+     - all
+   * - ``scan_en``, ``scan_in*``, ``scan_out*``
      - ``clk``
-     - 20 ns in and out of 40 ns in shift
+     - 20 ns
+     - 20 ns
+     - shift, capture
 
-The block's constraints assume inputs driven by ``sg13g2_buf_4``, clocks by
-``sg13g2_buf_8``, and 20 fF on each output.
+At the slow corner, for example, a despread must reach its pin within
+1.868 + 2.9 = 4.768 ns of the ``clk`` edge at the ``clk`` pin. ``tdo`` changes on the
+falling edge of ``tck``.
 
-6 Supply
+The exceptions are listed below, each with its reason.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Paths
+     - Exception
+     - Reason
+   * - from ``rst_n``
+     - maximum delay 7.14 ns, no hold check
+     - asynchronous input to the core reset synchronizer, and in the scan modes
+       to the register resets through the bypass
+   * - between ``tck`` and ``clk``, both ways
+     - maximum delay 7.14 ns, no hold check
+     - two-flop synchronizers for the MBIST request and done, with the result held
+       while done is high
+   * - to ``scan_out*`` in capture
+     - multicycle of 5 core periods for setup and 4 for hold
+     - the tester strobes ``scan_out`` only in shift, at least one 40 ns shift
+       period after the capture pulse
+
+3.4 Environment
+---------------
+
+All clocks have an uncertainty of 0.21 ns for setup and 0.05 ns for hold. Cell and
+net delays are derated by 5%, late and early. The clock pins are assumed to be
+driven by ``sg13g2_buf_8``, all other inputs by ``sg13g2_buf_4``, and each output
+to drive 20 fF. A chip driver weaker than these, or a larger load, must be checked
+in the chip's analysis of the boundary paths.
+
+4 Pins and keep-outs
+====================
+
+The abstract has 268 pins. They are the 266 signal pins listed below, and VDD and
+VSS with six shapes each (section 5). Positions are pin centres along the edge, in
+um from the south-west corner of the die.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 8 40 32
+
+   * - Edge
+     - Layer
+     - Pins
+     - Ports
+     - Position
+   * - West
+     - Metal3
+     - 37
+     - ``dsp_*``
+     - y 1,068.1 to 1,098.3
+   * - West
+     - Metal3
+     - 50
+     - ``path_*``
+     - y 244.9 to 304.5
+   * - East
+     - Metal3
+     - 47
+     - ``wgt_*``
+     - y 190.3 to 228.9
+   * - South
+     - Metal2
+     - 1
+     - ``rst_n``
+     - x 1,618.1
+   * - South
+     - Metal2
+     - 1
+     - ``clk``
+     - x 1,658.4
+   * - South
+     - Metal2
+     - 92
+     - ``axi_aclk``, ``axi_aresetn`` and all ``s_axi_*`` ports but
+       ``s_axi_wdata[31:16]``
+     - x 713.8 to 1,050.7
+   * - South
+     - Metal2
+     - 16
+     - ``s_axi_wdata[31:16]``, not read by the block
+     - x 2.4 to 13.0 (bits 16 to 27), x 2,408.2 to 2,411.0 (bits 28 to 31)
+   * - South
+     - Metal2
+     - 5
+     - ``tck``, ``tms``, ``tdi``, ``tdo``, ``trst_n``
+     - x 842.4 to 853.9
+   * - South
+     - Metal2
+     - 1
+     - ``scan_en``
+     - x 600.5
+   * - South
+     - Metal2
+     - 8
+     - ``scan_out[7:0]``
+     - x 911.5 to 1,207.2
+   * - South
+     - Metal2
+     - 8
+     - ``scan_in[7:0]``
+     - x 2,412.0 to 2,418.7
+
+Each signal pin is a rectangle of 0.20 x 0.72 um on Metal2 or 0.72 x 0.20 um on
+Metal3 that touches the die edge. Pin centres are at least 0.96 um apart on the
+south edge and 0.84 um apart on the west and east edges. The final DEF holds the
+same 268 pins in the same places.
+
+The abstract obstructs all layers from Metal1 to TopMetal2 over the whole die, so
+the chip routes nothing across the block and reaches the signal pins only at the die
+edge. The block needs no halo outside its outline. Its rows lie 10.08 um inside the
+west edge, 10.40 um inside the east edge, 11.34 um inside the south edge and
+12.44 um inside the north edge, and the margin between them and the die edge holds
+signal wires and the supply edge straps of section 5.
+
+5 Supply
 ========
 
-VDD and VSS each have six pins on TopMetal2, three on the north edge and three on the
-south edge. Each pin is 20 um long on a 10 um wide edge strap, at the strap's west
-end, middle and east end. VDD and VSS run on separate straps 4 um apart. The chip's
-grid must connect to all twelve pins.
+5.1 Supply pins
+---------------
 
-The block's static IR drop is held to 1.6% of the supply at its own peak power
-(back-to-back updates or a full MBIST run, whichever draws more), which is 2% at 1.25
-times that power. The figure is measured from the block's supply pins, so the drop of
-the chip's grid up to those pins adds to it and must come from the chip's share.
-
-7 Hand-off views
-================
-
-The block is handed over in the views listed below, all built by the project's
-Makefile from the final routed database.
+VDD and VSS each have six pins on TopMetal2, three on the north edge and three on
+the south edge. Each pin is 20 um wide and runs from the die edge across the 10 um
+edge strap of its rail, so the chip's grid meets every pin at the die boundary. The
+edge straps are listed below.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 78
+   :widths: 12 12 30 46
 
-   * - View
-     - Content
-   * - GDS
-     - full layout, SRAM macros merged
-   * - LEF
-     - abstract with pins, obstructions and the supply pins
-   * - Liberty
-     - interface timing at the slow (1.08 V, 125 C) and fast (1.32 V) corners
-   * - Netlist
-     - Verilog of the routed design, scan chains stitched
-   * - SPEF
-     - extracted parasitics of the routed design, one file a corner
-   * - SDC
-     - one file for each mode: ``func``, ``shift``, ``capture`` and ``mbist``
-   * - Scan-chain definition
-     - the eight chains with their registers and lockup latches in shift order
+   * - Net
+     - Edge
+     - Strap, y (um)
+     - Strap, x (um)
+   * - VDD
+     - south
+     - 8.34 to 18.34
+     - 84.58 to 1,204.68 and 1,234.68 to 2,354.78
+   * - VSS
+     - south
+     - 22.34 to 32.34
+     - 46.78 to 2,392.58
+   * - VSS
+     - north
+     - 1,692.68 to 1,702.68
+     - 46.78 to 2,392.58
+   * - VDD
+     - north
+     - 1,706.68 to 1,716.68
+     - 84.58 to 1,204.68 and 1,234.68 to 2,354.78
 
-8 Estimates
-===========
-
-Some figures rest on models that are not exact, and are marked as estimates wherever
-they are reported. They are listed below.
+The twelve pins are listed below. The north and south pins of a rail lie at the same
+x, and every pin reaches the die edge. The abstract and the final DEF hold the same
+shapes.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 10 12 26 26 26
+
+   * - Net
+     - Pin
+     - x (um)
+     - y, south edge (um)
+     - y, north edge (um)
+   * - VDD
+     - west
+     - 84.58 to 104.58
+     - 0 to 18.34
+     - 1,706.68 to 1,736.12
+   * - VDD
+     - middle
+     - 1,184.68 to 1,204.68
+     - 0 to 18.34
+     - 1,706.68 to 1,736.12
+   * - VDD
+     - east
+     - 2,334.78 to 2,354.78
+     - 0 to 18.34
+     - 1,706.68 to 1,736.12
+   * - VSS
+     - west
+     - 46.78 to 66.78
+     - 0 to 32.34
+     - 1,692.68 to 1,736.12
+   * - VSS
+     - middle
+     - 1,209.68 to 1,229.68
+     - 0 to 32.34
+     - 1,692.68 to 1,736.12
+   * - VSS
+     - east
+     - 2,372.58 to 2,392.58
+     - 0 to 32.34
+     - 1,692.68 to 1,736.12
+
+The VDD straps lie nearer the die edge than the VSS straps on both edges. The VSS
+straps reach 37.8 um beyond each end of the VDD straps, and the end VSS pins pass
+17.8 um clear of the VDD strap ends. Each VDD strap is cut for 30 um at its middle,
+and the middle VSS pin passes through the cut, 5 um from each half of the strap. The
+two halves are joined through the TopMetal1 straps of the grid. The middle VDD pin
+lies next to the cut on its west side, 5 um from the middle VSS pin, and the chip's
+straps to the two must keep the TopMetal2 spacing there. The abstract's obstruction
+covers the pins as well, and the chip's straps must meet the pin shapes at the die
+edge.
+
+5.2 IR-drop budget
+------------------
+
+The limit is a static drop of 2% of the supply per rail at 1.25 times the higher
+power of back-to-back updates and a full MBIST run. The drop inside the block and that
+of the chip's grid up to the block's pins add, and the chip's grid gets what the
+block leaves. The workload draws more than MBIST (section 6) and sets the budget,
+which is given below for the 1.20 V supply.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 30 28
+
+   * - Rail
+     - Block, at 64.51 mW
+     - Block, at 1.25 times
+     - Left for the chip's grid
+   * - VDD
+     - 0.68% (8.18 mV)
+     - 0.85% (10.22 mV)
+     - 1.15% (13.78 mV)
+   * - VSS
+     - 0.56% (6.75 mV)
+     - 0.70% (8.43 mV)
+     - 1.30% (15.57 mV)
+
+The measured drops come from the static IR check of the partial sign-off run with
+``--record`` on layout run 27 (commit 404ba8a), at the workload's power. The other
+columns scale them by 1.25, since the drop is proportional to the power. At 1.25
+times the workload the block draws about 67 mA (80.6 mW at 1.20 V) through each
+rail. Sign-off held all six pins of a rail at its ideal voltage, so the chip's grid
+must connect all twelve pins. A grid that feeds a rail at fewer pins raises the drop
+inside the block above the figures here, and that case has not been measured.
+
+6 Power
+=======
+
+The power of the two runs that the supply must carry is listed below, at the typical
+corner with the activity of each run. The workload figures are those of the sign-off
+power and static IR checks in the partial sign-off run with ``--record`` on layout
+run 27 (commit 404ba8a), whose total is recorded in ``runs/signoff.csv``. The MBIST
+figures are those of ``make mbist-power`` on the same layout, which runs the same two
+checks with the MBIST workload in the mbist mode.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
 
    * - Figure
-     - Basis
-   * - Power and static IR drop
-     - SRAMs represented by their abstract and their Liberty power, so the drop
-       inside a macro is not included
-   * - SRAM timing
-     - the macros' own Liberty views at the slow and fast corners, with no
-       extraction inside a macro
-   * - Cell count
-     - the synthesized netlist (specification, section 1), before the cells that
-       timing repair, the clock tree and hold repair add in the layout
-   * - Clock insertion delay and skew
-     - placement parasitics, until the sign-off timing of the routed database
+     - Workload
+     - MBIST
+   * - Total power
+     - 64.51 mW
+     - 42.39 mW
+   * - Clock network
+     - 15.29 mW
+     - 9.27 mW
+   * - Registers and latches
+     - 33.22 mW
+     - 17.18 mW
+   * - Combinational cells
+     - 9.85 mW
+     - 1.39 mW
+   * - SRAM macros, from their Liberty power
+     - 6.15 mW
+     - 14.54 mW
+   * - Static drop, VDD
+     - 0.68%
+     - 0.46%
+   * - Static drop, VSS
+     - 0.56%
+     - 0.36%
+
+The workload run (``test=workload``) holds two back-to-back updates of both carriers
+in the func mode, and the MBIST run (``test=mbist``) a full March C- run over the TAP
+in the mbist mode. Both figures are estimates. The activity comes from a simulation
+without cell delays, so glitch power is left out, and each SRAM is represented by
+its Liberty power and its abstract, so the drop inside a macro is not included.
+
+7 Resets
+========
+
+Each clock domain has a separate reset pin, and each can be asserted and released alone
+and in any order. The table below gives what each does, from the Ataraxy-GRK
+specification, section 7, and the Ataraxy-GRK interface, section 2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 13 19 36 32
+
+   * - Pin
+     - Minimum pulse
+     - In the block
+     - At the ports
+   * - ``rst_n``
+     - 4 ``clk`` cycles, ``clk`` running
+     - Resets the core two ``clk`` cycles after the pin falls, and releases it two
+       cycles after the pin rises. Loses the update in progress, the pending
+       parameter set, the slot history, both weight banks, the sticky status bits,
+       the counters and the MBIST result, and aborts an MBIST run. The pulse table
+       and the register file keep their contents.
+     - ``dsp_ready``, ``path_ready`` and ``wgt_valid`` are 0 while the core is in
+       reset. STATUS shows ``core_in_reset``, and a table write waits for the end
+       of the reset.
+   * - ``axi_aresetn``
+     - 2 ``axi_aclk`` cycles, ``axi_aclk`` running
+     - Resets the register file two ``axi_aclk`` cycles after the pin falls, and
+       releases it two cycles after the pin rises. CTRL and CLAMP_FLOOR return to
+       their reset values. An update in progress completes. Status, counters and
+       the MBIST result are kept.
+     - All AXI ready and valid outputs are 0 from the first cycle of the reset,
+       since these outputs follow the pin itself.
+   * - ``trst_n``
+     - one ``tck`` period
+     - Resets the TAP at once and releases it without a synchronizer. Withdraws
+       the MBIST request, which aborts a run, and clears the scan-mode register.
+     - ``tdo`` is 0.
+
+The scan-mode register has no other reset, so ``trst_n`` must be asserted at
+power-up before the block is used. A transfer offered in the first cycle after a
+reset ends waits for its ready, and nothing is lost. In scan mode both reset
+synchronizers are bypassed and the pins drive the register resets directly
+(section 8.2).
+
+8 Test
+======
+
+8.1 Scan chains
+---------------
+
+All registers outside the TAP are scan registers (``sg13g2_sdfrbpq``), and they
+form eight chains with one ``scan_en``, from ``scan_in[c]`` to
+``scan_out[c]``. ``scan_out[c]`` is the last element of chain c ANDed with scan
+mode, so it is 0 outside scan mode. A lockup latch (``sg13g2_dllrq_1``) sits wherever
+a chain passes from one clock or clock branch to another. It adds no shift cycle.
+The chains of layout run 27 are listed below, counted from ``grk_scan_chains.def``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 20 44
+
+   * - Chain
+     - Registers
+     - Lockup latches
+     - Registers at SRAM read pins
+   * - 0
+     - 1,093
+     - 1
+     - 0
+   * - 1
+     - 1,093
+     - 0
+     - 0
+   * - 2
+     - 1,093
+     - 51
+     - 192
+   * - 3
+     - 1,093
+     - 31
+     - 0
+   * - 4
+     - 1,092
+     - 2
+     - 32
+   * - 5
+     - 1,092
+     - 1
+     - 0
+   * - 6
+     - 1,092
+     - 2
+     - 32
+   * - 7
+     - 1,092
+     - 29
+     - 416, the last register among them
+   * - Total
+     - 8,740
+     - 117
+     - 672
+
+The definition is a DEF ``SCANCHAINS`` section with one ``ORDERED`` list a chain, in
+shift order from ``START PIN scan_in[c]`` to ``STOP PIN scan_out[c]``. Registers are
+listed with their scan input (``IN SCD``) and latches with their data input
+(``IN D``), both with ``OUT Q``. A full load or unload takes 1,093 shift cycles.
+
+8.2 Scan procedure
+------------------
+
+The tester applies the steps below. The scan simulation of the final netlist follows
+them.
+
+#. Release ``trst_n``, ``rst_n`` and ``axi_aresetn`` with all three clocks running,
+   then stop ``clk`` and ``axi_aclk``.
+#. Through the TAP, select SCAN_MODE, shift a 1 into its data register and pass
+   Update-DR (Ataraxy-GRK interface, section 8). Scan mode changes only while
+   ``clk`` is stopped.
+#. Hold ``rst_n`` and ``axi_aresetn`` high, because in scan mode they drive the
+   register resets directly. A ``rst_n`` pulse clears the core registers but leaves
+   scan mode set.
+#. Shift with ``scan_en`` at 1 at 40 ns, with ``clk`` and ``axi_aclk`` driven alike.
+   ``scan_in`` changes at the falling edge, and ``scan_out`` is strobed before the
+   next rising edge.
+#. Set ``scan_en`` to 0 one shift period ahead of the capture pulses. Give the
+   launch and capture pulses at 7.14 ns, with ``axi_aclk`` at half that rate, so
+   the first pulse falls on both clocks and the second on ``clk`` alone.
+#. Raise ``scan_en`` and unload. Each strobe of ``scan_out`` must come at least
+   five core periods (35.7 ns) after the last capture edge.
+#. To leave scan mode, stop ``clk`` and ``axi_aclk``, then write 0 to SCAN_MODE or
+   assert ``trst_n``. Reset the core and the register file through ``rst_n`` and
+   ``axi_aresetn`` before functional use, since the patterns leave the registers
+   in an arbitrary state.
+
+Outside the scan modes ``scan_en`` and ``scan_in[7:0]`` must be held at 0, because
+the func and mbist constraints hold them constant.
+
+8.3 Unknown values to mask
+--------------------------
+
+Scan mode disables all SRAM ports, and a disabled macro holds the output of its last
+read, which is unknown to the tester. The 672 registers at the SRAM read pins capture
+these outputs at each capture pulse. They are named ``*.u_port.rdata[i]``,
+``*.u_port_a.rdata[i]`` and ``*.u_port_b.rdata[i]`` in the definition, and the
+tester must mask their bits in the unload. With more than one capture pulse the
+unknown values reach the logic that these registers feed, so the pattern generator
+must model all macro read outputs as unknown sources. Chain 7 ends on such a
+register, so its first unload bit after capture is unknown.
+
+8.4 MBIST
+---------
+
+One controller runs March C- through the BIST port of each macro at 140 MHz, with
+``axi_aclk`` at 70 MHz and ``tck`` at up to 20 MHz. A run is started and read as
+below, with the instructions and register fields of Ataraxy-GRK interface,
+sections 7 and 8.
+
+#. Through the TAP, write 1 to MBIST_START. The run starts once no update runs and
+   both weight banks have been streamed out. ``dsp_ready``, ``path_ready`` and
+   ``wgt_valid`` are 0 during the run.
+#. Poll done in MBIST_STATUS, through the TAP or the register port (offset 0x01C).
+#. Read pass, fail and the first failing macro from the same register.
+#. Write 0 to MBIST_START to withdraw the request. A finished run is not repeated
+   until then.
+#. Reload the pulse table and set CTRL.table_valid before the next update, because
+   the run clears the table's valid flag and the slot history.
+
+A ``trst_n`` or a 0 written to MBIST_START aborts a run in progress, and so does a
+``rst_n``. The run takes 5,150 core cycles in the testbench's MBIST run on the RTL
+(partial sign-off run with ``--record`` on layout run 27, commit 404ba8a) and 5,154
+in the MBIST simulation of the netlist of layout run 26 (section 8.5), from the TAP
+write to the first register read that shows done, against a limit of 20,000.
+
+8.5 Netlist simulations
+-----------------------
+
+The simulations below ran on the netlist of the final database of layout run 26 (RTL
+freeze and second whole sign-off run, section 6). They have not yet been repeated on
+the netlist of layout run 27, whose clock tree and routing differ.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Simulation
+     - Result
+   * - Scan shift and capture (``make scan-sim``)
+     - pass, chains of 1,093 and 1,092 registers, 17,632 bits compared, ``rst_n``
+       pulsed in mid-shift, capture with one unknown chain end
+   * - MBIST and TAP (``make mbist-sim``)
+     - pass, 38 checks, MBIST in 5,154 cycles, status read over the TAP and the
+       register port
+
+9 Estimates and open points
+===========================
+
+The points below limit what the figures of these notes show.
+
+* Power and IR drop are estimates (section 6).
+* The drop with fewer than the six pins of a rail connected has not been measured
+  (section 5.2).
+* The offset between ``clk`` and ``axi_aclk`` that the block tolerates is not
+  available from sign-off, and the chip must time the crossing paths itself
+  (section 3.2).
+* SRAM timing comes from the macros' Liberty views, with no extraction inside a
+  macro.
+* Layout run 27 has had no whole sign-off run. The checks that the partial run
+  left out, among them equivalence, gate-level simulation, electrical rules, the
+  grid, antennas, DRC and LVS, have no sign-off verdict on it (section 1).
+* The scan and MBIST simulations ran on the netlist of layout run 26, not yet on
+  that of run 27 (section 8.5).
