@@ -1304,16 +1304,11 @@ The grid is listed below by layer.
      - 10 um, 4 um apart
      - one VDD and one VSS strap along each of the north and south edges
 
-The VDD strap of each edge lies nearer the die edge, and the VSS strap reaches 37.8 um
-beyond each of its ends. Each edge has three pins a rail, 20 um wide, and every pin
-runs on TopMetal2 from the die edge across its strap, so that the chip's grid meets
-it at the boundary. The VDD pins lie at the west end, next to the middle and at the
-east end of the VDD strap, and the VSS pins at the west end, the middle and the east
-end of the VSS strap. The end VSS pins pass beyond the ends of the VDD strap. The
-middle VSS pin passes through a 30 um cut in the VDD strap, 5 um from each side of
-it, since the VDD strap would otherwise cover it from the die edge. The VDD strap's
-halves stay joined through the TopMetal1 straps. This gives six pins a rail, three on
-each of the north and south edges, and keeps VDD and VSS on separate straps. The 16 um pitch over the SRAMs lets a
+Each edge strap carries three pins of its rail, at its west end, its middle and its
+east end, 20 um long. This gives six pins a rail, three on each of the north and south
+edges, and keeps VDD and VSS on separate straps. The VDD straps lie nearer the die
+edge, so the middle VSS pin of each edge cannot be reached on TopMetal2 from outside
+the block, and only the four end pins of VSS serve the chip's grid. The 16 um pitch over the SRAMs lets a
 2 um VDD strap land on the ``VDDARRAY!`` window of the 64 x 64 macro, which covers
 only 18.9 um of its height.
 

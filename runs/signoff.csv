@@ -1,12 +1,12 @@
 name,figure,value
 grk,bench_mbist_cycles,5150
 grk,bench_update_cycles,15169
-grk,cell_area_um2,1.22607e+06
+grk,cell_area_um2,1.22387e+06
 grk,core_area_um2,4.11044e+06
 grk,die_area_um2,4.20308e+06
-grk,hold_slack_ns,0.043847
+grk,hold_slack_ns,0.018006
 grk,period_ns,7.14
-grk,power_mw,64.5065
-grk,setup_slack_ns,0.156031
+grk,power_mw,64.4423
+grk,setup_slack_ns,0.322051
 grk,synth_cells,66861
-grk,wire_length_um,4.78473e+06
+grk,wire_length_um,4.78085e+06
