@@ -4,9 +4,14 @@ grk,bench_update_cycles,15169
 grk,cell_area_um2,1.22387e+06
 grk,core_area_um2,4.11044e+06
 grk,die_area_um2,4.20308e+06
+grk,excepted_endpoints,16996
+grk,exceptions,17
 grk,hold_slack_ns,0.018006
+grk,max_delays_ns,7.14
+grk,multicycles,9
 grk,period_ns,7.14
 grk,power_mw,64.4423
 grk,setup_slack_ns,0.322051
 grk,synth_cells,66861
+grk,timed_endpoints,99108
 grk,wire_length_um,4.78085e+06
