@@ -18,13 +18,15 @@ given in the Ataraxy-GRK specification, and its ports, registers and ordering ru
 in the Ataraxy-GRK interface. These notes give what the chip must provide and
 respect around the block.
 
-All views and figures in these notes come from layout run 27, built at commit
-404ba8a from the RTL frozen at commit 67d2347, unless another source is named. Its
-timing, clock, power and drop figures come from the partial sign-off run with
-``--record`` on layout run 27 (commit 404ba8a), which ran the design, size,
-placement, bench, slack, power, static IR, clocks and routing checks and passed
-them all. No whole sign-off run has been made on this layout, so the block is not
-signed off (section 9).
+All views and figures in these notes come from the final layout, layout run 26,
+unless another source is named. It was laid out from the RTL frozen at commit
+67d2347, and a rebuild at commit 3bd7007 gives the same DEF byte for byte (run
+record "Closure and release 1.0", section 1). Its timing, clock, power and drop
+figures come from the whole sign-off run of commit e1ab980 from a clean checkout,
+which rebuilt the layout and the views with ``make signoff``. That run gave SIGNOFF
+PASS with all 30 applicable checks passed, and the project's own checks that
+``make checks`` ran after it passed as well (section 8.5), so the block is signed
+off. Section 9 lists what the figures leave open.
 
 2 Views and corners
 ===================
@@ -51,7 +53,7 @@ signed off (section 9).
      - interface timing of the func mode, one model a corner
    * - Netlist
      - ``grk.v``
-     - Verilog of the routed design with the scan chains stitched and the five
+     - Verilog of the routed design with the scan chains stitched and the seven
        antenna diodes, without fillers or supply connections
    * - Parasitics
      - ``spef/grk_slow.spef``, ``spef/grk_typ.spef``, ``spef/grk_fast.spef``
@@ -151,9 +153,8 @@ both timed at 40 ns.
 
 The block has three clock pins, listed below with the mean clock arrival at the
 block's port registers, from the pin to the register clock pins, at each corner.
-The arrivals are those of the sign-off clocks check in the partial sign-off run with
-``--record`` on layout run 27 (commit 404ba8a), and all modes give the same
-arrivals.
+The arrivals are those of the sign-off clocks check in the whole sign-off run of
+commit e1ab980 from a clean checkout, and all modes give the same arrivals.
 
 .. list-table::
    :header-rows: 1
@@ -169,43 +170,46 @@ arrivals.
      - 7.14 ns
      - reference
      - 1.868 ns
-     - 1.198 ns
-     - 0.812 ns
+     - 1.196 ns
+     - 0.810 ns
    * - ``axi_aclk``
      - 14.28 ns
      - ``clk`` divided by 2, rising edges aligned at the pins
-     - 1.993 ns
-     - 1.256 ns
+     - 1.995 ns
+     - 1.257 ns
      - 0.855 ns
    * - ``tck``
      - 50 ns
      - asynchronous to both
-     - 0.306 ns
-     - 0.199 ns
+     - 0.305 ns
+     - 0.198 ns
      - 0.140 ns
 
 ``axi_aclk`` is declared as a clock generated from the ``clk`` pin at the
 ``axi_aclk`` pin, divided by 2 with no offset. All paths between the register file
 and the core are timed as synchronous paths, with no synchronizer, so the chip must
 deliver the two clocks with each rising edge of ``axi_aclk`` on a rising edge of
-``clk`` at the pins. Sign-off times these paths with no offset between the pins.
-The setup and hold reports of the partial sign-off run on layout run 27 list the
-worst paths of each path group in every mode and corner, and no path between
-``clk`` and ``axi_aclk`` is among them. The offset that the block tolerates is
-therefore not available from sign-off, and these notes give no figure for it. The
-chip must time the crossing paths with its actual offset between the pins, from the
-delivered netlist, parasitics and func constraints (section 2), for example as a
-source latency of ``axi_aclk``. The timing models cannot be used for this, because
-the crossing paths lie inside the block. In shift the tester drives ``clk`` and
-``axi_aclk`` alike at 40 ns with the same edges, so the chip's divider must be
-bypassed or both pins driven from the tester.
+``clk`` at the pins. Sign-off times these paths with no offset between the pins. The
+setup and hold reports of the whole sign-off run of commit e1ab980 from a clean
+checkout list the worst paths of each path group in every mode and corner. In the
+func, capture and mbist modes no path between ``clk`` and ``axi_aclk`` is among
+them. The offset that the block tolerates is therefore not available from sign-off,
+and these notes give no figure for it. The chip must time the crossing paths with
+its actual offset between the pins, from the delivered netlist, parasitics and func
+constraints (section 2), for example as a source latency of ``axi_aclk``. The timing
+models cannot be used for this, because the crossing paths lie inside the block. In
+shift the tester drives ``clk`` and ``axi_aclk`` alike at 40 ns with the same edges,
+so the chip's divider must be bypassed or both pins driven from the tester.
 
-The core clock tree has an insertion delay of 1.959 ns and a skew of 0.435 ns at the
+The core clock tree has an insertion delay of 1.957 ns and a skew of 0.432 ns at the
 slow corner with the late derate, against the specification's 3.0 ns and 0.6 ns.
-These figures come from the project's clock report on the extracted final database
-of layout run 27 (commit 404ba8a), which ``make gds`` writes for each mode, and all
-modes give the same figures. The despreader and the combiner must be balanced to
-the ``clk`` arrival of the table above, because the port budgets count from it.
+These figures come from the project's clock report on the extracted final database,
+which ``make gds`` wrote for each mode in the whole sign-off run of commit e1ab980
+from a clean checkout, and all modes give the same figures. The report takes the
+router's own extraction, whose wire resistance is lower than that of sign-off (run
+record "Hand-off views read back", section 2). The despreader and the combiner must
+be balanced to the ``clk`` arrival of the table above, which comes from sign-off's
+extraction, because the port budgets count from it.
 
 3.3 Port budgets
 ----------------
@@ -385,8 +389,8 @@ signal wires and the supply edge straps of section 5.
 ---------------
 
 VDD and VSS each have six pins on TopMetal2, three on the north edge and three on
-the south edge. Each pin is 20 um wide and runs from the die edge across the 10 um
-edge strap of its rail, so the chip's grid meets every pin at the die boundary. The
+the south edge. Each edge carries a 10 um edge strap of each rail, and each pin is a
+20 x 10 um shape on its strap, at the west end, the middle and the east end. The
 edge straps are listed below.
 
 .. list-table::
@@ -400,7 +404,7 @@ edge straps are listed below.
    * - VDD
      - south
      - 8.34 to 18.34
-     - 84.58 to 1,204.68 and 1,234.68 to 2,354.78
+     - 84.58 to 2,354.78
    * - VSS
      - south
      - 22.34 to 32.34
@@ -412,61 +416,76 @@ edge straps are listed below.
    * - VDD
      - north
      - 1,706.68 to 1,716.68
-     - 84.58 to 1,204.68 and 1,234.68 to 2,354.78
+     - 84.58 to 2,354.78
 
 The twelve pins are listed below. The north and south pins of a rail lie at the same
-x, and every pin reaches the die edge. The abstract and the final DEF hold the same
-shapes.
+x, and each pin covers the strap's full width. The last column gives whether the pin
+can be reached on TopMetal2 from outside the block. The abstract and the final DEF
+hold the same shapes.
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 12 26 26 26
+   :widths: 9 10 21 20 22 18
 
    * - Net
      - Pin
      - x (um)
      - y, south edge (um)
      - y, north edge (um)
+     - Reachable
    * - VDD
      - west
      - 84.58 to 104.58
-     - 0 to 18.34
-     - 1,706.68 to 1,736.12
+     - 8.34 to 18.34
+     - 1,706.68 to 1,716.68
+     - yes
    * - VDD
      - middle
-     - 1,184.68 to 1,204.68
-     - 0 to 18.34
-     - 1,706.68 to 1,736.12
+     - 1,209.68 to 1,229.68
+     - 8.34 to 18.34
+     - 1,706.68 to 1,716.68
+     - yes
    * - VDD
      - east
      - 2,334.78 to 2,354.78
-     - 0 to 18.34
-     - 1,706.68 to 1,736.12
+     - 8.34 to 18.34
+     - 1,706.68 to 1,716.68
+     - yes
    * - VSS
      - west
      - 46.78 to 66.78
-     - 0 to 32.34
-     - 1,692.68 to 1,736.12
+     - 22.34 to 32.34
+     - 1,692.68 to 1,702.68
+     - yes
    * - VSS
      - middle
      - 1,209.68 to 1,229.68
-     - 0 to 32.34
-     - 1,692.68 to 1,736.12
+     - 22.34 to 32.34
+     - 1,692.68 to 1,702.68
+     - no
    * - VSS
      - east
      - 2,372.58 to 2,392.58
-     - 0 to 32.34
-     - 1,692.68 to 1,736.12
+     - 22.34 to 32.34
+     - 1,692.68 to 1,702.68
+     - yes
 
-The VDD straps lie nearer the die edge than the VSS straps on both edges. The VSS
-straps reach 37.8 um beyond each end of the VDD straps, and the end VSS pins pass
-17.8 um clear of the VDD strap ends. Each VDD strap is cut for 30 um at its middle,
-and the middle VSS pin passes through the cut, 5 um from each half of the strap. The
-two halves are joined through the TopMetal1 straps of the grid. The middle VDD pin
-lies next to the cut on its west side, 5 um from the middle VSS pin, and the chip's
-straps to the two must keep the TopMetal2 spacing there. The abstract's obstruction
-covers the pins as well, and the chip's straps must meet the pin shapes at the die
-edge.
+No pin touches the die edge. The chip's TopMetal2 straps must run into the block's
+margin to reach the pins, 8.34 um to a VDD pin and 22.34 um to an end VSS pin, over
+the abstract's obstruction. The VDD straps lie nearer the die edge than the VSS
+straps on both edges. The VSS straps reach 37.8 um beyond each end of the VDD
+straps, so the end VSS pins lie 17.8 um clear of the VDD strap ends and can be
+reached from the die edge. The middle VSS pin of each edge lies directly behind the
+middle VDD pin, and the VDD strap covers it from the die edge. TopMetal2 is the top
+layer, so the middle VSS pins cannot be reached from outside the block, and the
+chip's grid can use only the four end VSS pins. VDD can be fed at all six pins.
+
+A trial layout (run 27) brought every pin out to the die edge across its strap and
+cut each VDD strap for 30 um at its middle, so that the middle VSS pin could pass
+through. Its grid, LVS, DRC and drop checks passed, but its clock tree and routing
+came out different, and it was not kept because its whole sign-off run found two
+pins over the slow corner's slew limit on a net that the router had detoured (run
+record "Closure and release 1.0", section 2).
 
 5.2 IR-drop budget
 ------------------
@@ -482,35 +501,39 @@ which is given below for the 1.20 V supply.
    :widths: 12 30 30 28
 
    * - Rail
-     - Block, at 64.51 mW
+     - Block, at 64.44 mW
      - Block, at 1.25 times
      - Left for the chip's grid
    * - VDD
-     - 0.68% (8.18 mV)
-     - 0.85% (10.22 mV)
-     - 1.15% (13.78 mV)
+     - 0.60% (7.19 mV)
+     - 0.75% (8.99 mV)
+     - 1.25% (15.01 mV)
    * - VSS
-     - 0.56% (6.75 mV)
-     - 0.70% (8.43 mV)
-     - 1.30% (15.57 mV)
+     - 0.57% (6.82 mV)
+     - 0.71% (8.53 mV)
+     - 1.29% (15.47 mV)
 
-The measured drops come from the static IR check of the partial sign-off run with
-``--record`` on layout run 27 (commit 404ba8a), at the workload's power. The other
-columns scale them by 1.25, since the drop is proportional to the power. At 1.25
-times the workload the block draws about 67 mA (80.6 mW at 1.20 V) through each
-rail. Sign-off held all six pins of a rail at its ideal voltage, so the chip's grid
-must connect all twelve pins. A grid that feeds a rail at fewer pins raises the drop
-inside the block above the figures here, and that case has not been measured.
+The measured drops come from the static IR check of the whole sign-off run of commit
+e1ab980 from a clean checkout, at the workload's power. The other columns scale them
+by 1.25, since the drop is proportional to the power. At 1.25 times the workload the
+block draws about 67 mA (80.6 mW at 1.20 V) through each rail.
+
+Sign-off held all six pins of each rail at its ideal voltage, the two middle VSS
+pins included. The chip's grid can feed VSS only at its four end pins (section 5.1),
+so the VSS drop inside the block will be higher than the figure above, and the VSS
+row of the table holds for six pins only. The VSS drop with four pins has not been
+measured, so the VSS share left for the chip's grid is not known. The chip's grid
+must connect all six VDD pins and the four end VSS pins.
 
 6 Power
 =======
 
 The power of the two runs that the supply must carry is listed below, at the typical
 corner with the activity of each run. The workload figures are those of the sign-off
-power and static IR checks in the partial sign-off run with ``--record`` on layout
-run 27 (commit 404ba8a), whose total is recorded in ``runs/signoff.csv``. The MBIST
-figures are those of ``make mbist-power`` on the same layout, which runs the same two
-checks with the MBIST workload in the mbist mode.
+power and static IR checks in the whole sign-off run of commit e1ab980 from a clean
+checkout, whose total matches the one recorded in ``runs/signoff.csv``. The MBIST
+figures are those of ``make mbist-power`` in that run, which runs the same two checks
+with the MBIST workload in the mbist mode.
 
 .. list-table::
    :header-rows: 1
@@ -520,25 +543,25 @@ checks with the MBIST workload in the mbist mode.
      - Workload
      - MBIST
    * - Total power
-     - 64.51 mW
-     - 42.39 mW
+     - 64.44 mW
+     - 42.40 mW
    * - Clock network
-     - 15.29 mW
-     - 9.27 mW
+     - 15.30 mW
+     - 9.28 mW
    * - Registers and latches
      - 33.22 mW
      - 17.18 mW
    * - Combinational cells
-     - 9.85 mW
-     - 1.39 mW
+     - 9.78 mW
+     - 1.40 mW
    * - SRAM macros, from their Liberty power
      - 6.15 mW
      - 14.54 mW
    * - Static drop, VDD
-     - 0.68%
-     - 0.46%
+     - 0.60%
+     - 0.43%
    * - Static drop, VSS
-     - 0.56%
+     - 0.57%
      - 0.36%
 
 The workload run (``test=workload``) holds two back-to-back updates of both carriers
@@ -603,7 +626,7 @@ form eight chains with one ``scan_en``, from ``scan_in[c]`` to
 ``scan_out[c]``. ``scan_out[c]`` is the last element of chain c ANDed with scan
 mode, so it is 0 outside scan mode. A lockup latch (``sg13g2_dllrq_1``) sits wherever
 a chain passes from one clock or clock branch to another. It adds no shift cycle.
-The chains of layout run 27 are listed below, counted from ``grk_scan_chains.def``.
+The chains of layout run 26 are listed below, counted from ``grk_scan_chains.def``.
 
 .. list-table::
    :header-rows: 1
@@ -716,17 +739,18 @@ sections 7 and 8.
    the run clears the table's valid flag and the slot history.
 
 A ``trst_n`` or a 0 written to MBIST_START aborts a run in progress, and so does a
-``rst_n``. The run takes 5,150 core cycles in the testbench's MBIST run on the RTL
-(partial sign-off run with ``--record`` on layout run 27, commit 404ba8a) and 5,154
-in the MBIST simulation of the netlist of layout run 26 (section 8.5), from the TAP
-write to the first register read that shows done, against a limit of 20,000.
+``rst_n``. A run took 5,150 core cycles in the testbench on the RTL and 5,154 in the
+MBIST simulation of the final netlist (section 8.5), both in the whole sign-off run
+of commit e1ab980 from a clean checkout. The count runs from the TAP write to the
+first register read that shows done, against a limit of 20,000.
 
 8.5 Netlist simulations
 -----------------------
 
-The simulations below ran on the netlist of the final database of layout run 26 (RTL
-freeze and second whole sign-off run, section 6). They have not yet been repeated on
-the netlist of layout run 27, whose clock tree and routing differ.
+The simulations below ran in ``make checks`` of the whole sign-off run of commit
+e1ab980 from a clean checkout, after the sign-off command had ended. Each one runs
+the netlist written from the final database, with the scan chains stitched, on the
+kit's functional cell models without cell delays.
 
 .. list-table::
    :header-rows: 1
@@ -736,10 +760,20 @@ the netlist of layout run 27, whose clock tree and routing differ.
      - Result
    * - Scan shift and capture (``make scan-sim``)
      - pass, chains of 1,093 and 1,092 registers, 17,632 bits compared, ``rst_n``
-       pulsed in mid-shift, capture with one unknown chain end
+       pulsed in mid-test, capture checked at 5,481 strobes with the first 40 ns
+       (5.6 core periods) after the capture edge and one unknown chain end
    * - MBIST and TAP (``make mbist-sim``)
-     - pass, 38 checks, MBIST in 5,154 cycles, status read over the TAP and the
-       register port
+     - pass, 38 checks, all macros pass, MBIST in 5,154 core cycles, status read
+       over the TAP and the register port
+
+The pass lines of the two logs are quoted below.
+
+.. code-block:: text
+
+   scan-sim: capture PASS, 8 chains, first strobe 40.00 ns (5.60 core periods) after capture, 5481 strobes checked, 3 chain ends changed by the capture edge, 1 unknown
+   scan-sim: PASS, chains of 1093/1093/1093/1093/1092/1092/1092/1092 registers, 17632 bits compared, rst_n pulsed in mid-test
+   mbist-sim: mbist_cycles 5154, from the MBIST_START update to the first read showing done
+   mbist-sim: PASS, all macros pass, 38 checks, MBIST in 5154 cycles
 
 9 Estimates and open points
 ===========================
@@ -747,15 +781,15 @@ the netlist of layout run 27, whose clock tree and routing differ.
 The points below limit what the figures of these notes show.
 
 * Power and IR drop are estimates (section 6).
-* The drop with fewer than the six pins of a rail connected has not been measured
-  (section 5.2).
+* The middle VSS pin of each edge cannot be reached from outside the block, so the
+  chip's grid can use only the four end VSS pins. Sign-off held all six VSS pins at
+  ground, and the VSS drop with four pins has not been measured (sections 5.1 and
+  5.2).
 * The offset between ``clk`` and ``axi_aclk`` that the block tolerates is not
   available from sign-off, and the chip must time the crossing paths itself
   (section 3.2).
 * SRAM timing comes from the macros' Liberty views, with no extraction inside a
   macro.
-* Layout run 27 has had no whole sign-off run. The checks that the partial run
-  left out, among them equivalence, gate-level simulation, electrical rules, the
-  grid, antennas, DRC and LVS, have no sign-off verdict on it (section 1).
-* The scan and MBIST simulations ran on the netlist of layout run 26, not yet on
-  that of run 27 (section 8.5).
+* The layout holds no metal fill, and sign-off did not check density. DRC was
+  signed off with the kit's main deck, and the kit's extra rule decks are not part
+  of the sign-off run (run record "Extra rule decks of DRC").

@@ -63,5 +63,5 @@ Run Design and settings                   Stage     WNS (ns) TNS (ns)  Hold    O
 26  20b4aaf, frozen RTL (67d2347, no      GDS       +0.424   0.00      +0.013  1          0     2 148 550
     repeated column broadcast)
 27  404ba8a, as 26, supply pins from    GDS       +0.239   0.00      +0.028  2          0     2 150 750
-    the die edge, VDD edge straps cut
+    the die edge, VDD straps cut; not kept
 === ===================================== ========= ======== ========= ======= ========== ===== ==========
