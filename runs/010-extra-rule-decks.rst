@@ -42,7 +42,7 @@ extra 0    179 rules (seal ring, implants, pads,   16:58      21:24      4.44 h 
 extra 1    LU.a                                    16:58      17:38      39 min    0
 extra 2    LU.d                                    16:58      17:40      41 min    0
 extra 3    LU.d1                                   18:15      18:50      35 min    0
-extra 4    LU.c, LU.c1                             16:58      running    > 4.5 h   none yet
+extra 4    LU.c, LU.c1                             16:58      running    > 5.1 h   none yet
 extra 5    88 rules (slits and metal fill)         17:40      17:59      19 min    0
 ========== ======================================= ========== ========== ========= =======
 
@@ -51,7 +51,7 @@ The times are those of the decks' command and result files, and the kit's logs g
 the same run times (for example ``KLayout DRC run for maximum ruleSet completed in
 15974.35 seconds`` for deck 0, with ``Number of DRC errors for maximum rule set:
 0``). Every deck that finished found no marker. Deck 4, the latch-up rules LU.c and LU.c1, had not
-ended at 21:30, after 4.5 hours on one core, when this record was written. In the
+ended at 22:05, after 5.1 hours on one core, when this record was written. In the
 second whole sign-off run it had not ended after 4.3 hours either, so no result of
 these two rules exists for this layout.
 
