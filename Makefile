@@ -12,13 +12,17 @@ include tools/tools.mk
 FINAL_DEF := build/grk/final/grk.def
 FINAL_ODB := $(ORFS_RESULTS)/6_final.odb
 
+# Release 1.1 is the supply-pin ECO of that layout.
+ECO_CONFIG := signoff/grk_supply_eco.toml
+ECO_OUT    := build/signoff/grk_supply_eco
+
 # ============================================================================
 # Targets
 # ============================================================================
 
-.PHONY: all ci cases checks signoff picture mbist-power drc-extra views
+.PHONY: all ci cases checks signoff picture mbist-power drc-extra views reach supply-drop
 
-all: gds handoff
+all: gds supply-eco handoff
 
 # Checks of every landing
 ci:
@@ -29,16 +33,24 @@ cases:
 	$(PYTHON) model/gen_cases.py
 	$(PYTHON) model/grk_model.py --check
 
-# The project's own checks of the final layout
-checks: gds
-	$(MAKE) scan-sim SIM_ODB=$(FINAL_ODB)
-	$(MAKE) mbist-sim SIM_ODB=$(FINAL_ODB)
+# The project's own checks of the ECO layout, which is release 1.1
+checks: gds supply-eco
+	$(MAKE) scan-sim SIM_ODB=$(ECO_ODB)
+	$(MAKE) mbist-sim SIM_ODB=$(ECO_ODB)
 	$(MAKE) reset-sim
 	$(MAKE) pivot-sim
-	$(PYTHON) scripts/check_floorplan.py $(FINAL_DEF) --settings flow/config.mk
-	$(PYTHON) scripts/scan_wirelength.py $(FINAL_DEF)
+	$(PYTHON) scripts/check_floorplan.py $(ECO_DEF) --settings flow/config.mk
+	$(PYTHON) scripts/scan_wirelength.py $(ECO_DEF)
+	$(MAKE) reach
 	$(MAKE) mbist-power
 	$(MAKE) views
+
+# Supply pins that the chip's router can reach on the handed-off abstract,
+# three a rail on each of the north and south edges at least
+REACH_LEF ?= $(HANDOFF_DIR)/grk.lef
+
+reach: handoff
+	$(VIEWS_PYTHON) scripts/check_reach.py $(REACH_LEF) --tech-lef $(KIT_DIR)/lef/sg13g2_tech.lef
 
 # Hand-off views read back in a fresh timing session against sign-off's
 # timing of the same layout, and the abstract against the GDS and the models
@@ -46,15 +58,15 @@ VIEWS_PYTHON ?= $(or $(PYTHON_EXE),$(PYTHON))
 VIEWS_WORK   ?= build/views
 
 views: handoff
-	$(VIEWS_PYTHON) scripts/check_views.py --views $(HANDOFF_DIR) --signoff build/signoff/grk \
+	$(VIEWS_PYTHON) scripts/check_views.py --views $(HANDOFF_DIR) --signoff $(ECO_OUT) \
 	  --work $(VIEWS_WORK) --kit-dir $(KIT_DIR) --sram-dir $(SRAM_DIR) --stream-map $(KIT_DIR)/sg13g2.map \
 	  --macros $(MACROS) --modes $(MODES) --corners $(CORNERS) --jobs 4
 
 # Power and static drop with the MBIST run as the workload, in mode mbist.
 # The sign-off configuration keeps the update workload, which draws more.
-mbist-power: gds
+mbist-power: supply-eco
 	mkdir -p build/power
-	{ cat signoff/grk.toml; printf '\n[power]\nworkload = "test=mbist"\nmode     = "mbist"\n'; } > build/power/grk.toml
+	{ cat $(ECO_CONFIG); printf '\n[power]\nworkload = "test=mbist"\nmode     = "mbist"\n'; } > build/power/grk.toml
 	signoff run build/power/grk.toml --only power,ir --out build/signoff/grk_mbist_power
 
 # DRC with the kit's extra rule decks as well, which the sign-off
@@ -74,23 +86,49 @@ drc-extra: gds
 # add --release.
 SIGNOFF_FLAGS ?=
 
-signoff: gds handoff
+signoff: gds supply-eco handoff
 	status=0; \
 	signoff run signoff/grk.toml $(SIGNOFF_FLAGS) || status=1; \
+	signoff run $(ECO_CONFIG) $(SIGNOFF_FLAGS) --out $(ECO_OUT) || status=1; \
 	$(MAKE) -k checks || status=1; \
 	exit $$status
 
-# Small picture of the final layout for the README
+# Static drop of each rail fed at chosen supply pins only. SUPPLY_DROP_PINS
+# names the pins left unfed, as NET:x0,y0,x1,y1 boxes in um. Run with -j2 to
+# solve both rails at once.
+SUPPLY_DEF       ?= $(ECO_DEF)
+SUPPLY_POWER     ?= $(ECO_OUT)/power/instances.tsv
+SUPPLY_DROP_PINS ?=
+SUPPLY_WORK      ?= build/supply_drop
+SUPPLY_NETS      := VDD VSS
+
+.PHONY: $(SUPPLY_NETS:%=supply-drop-%)
+
+supply-drop: $(SUPPLY_NETS:%=supply-drop-%)
+
+$(SUPPLY_NETS:%=supply-drop-%): supply-drop-%:
+	mkdir -p $(SUPPLY_WORK)
+	GRK_NET=$* GRK_DEF=$(SUPPLY_DEF) GRK_POWER=$(SUPPLY_POWER) GRK_DROP_PINS="$(SUPPLY_DROP_PINS)" \
+	  GRK_WORK=$(SUPPLY_WORK) KIT_DIR=$(KIT_DIR) GRK_SRAM_DIR=$(SRAM_DIR) GRK_MACROS="$(MACROS)" \
+	  $(OPENROAD) -exit -threads 1 scripts/supply_drop.tcl > $(SUPPLY_WORK)/$*.log 2>&1 \
+	  || { tail -n 20 $(SUPPLY_WORK)/$*.log; exit 1; }
+	grep -A6 '^net ' $(SUPPLY_WORK)/$*.log
+
+# Small pictures of the ECO layout for the README: the whole die, and the
+# supply straps and pins around the south cut
 # Drawn at full width, where the viewer still shows standard cells, then
 # scaled down.
 # The die size is written under it, since the viewer's scale bar is lost in
 # the scaling.
-picture: final
+picture: $(ECO_DIR)/grk_eco.png
 	mkdir -p doc/images
 	die=$$(awk '/^UNITS DISTANCE/ { unit = $$4 } \
 	  /^DIEAREA/ { printf "%.2f x %.2f um", ($$7 - $$3) / unit, ($$8 - $$4) / unit; exit }' \
-	  $(ORFS_RESULTS)/6_final.def); \
+	  $(ECO_DEF)); \
 	test -n "$$die"; \
-	convert $(ORFS_REPORTS)/6_final.png -resize 640x \
+	convert $(ECO_DIR)/grk_eco.png -resize 640x \
 	  -background white -gravity south -splice 0x24 -font DejaVu-Sans -fill black -pointsize 15 \
 	  -annotate +0+4 "Die $$die" -colors 64 doc/images/grk_layout.png
+	convert $(ECO_DIR)/grk_eco_pins.png -resize 480x \
+	  -background white -gravity south -splice 0x24 -font DejaVu-Sans -fill black -pointsize 13 \
+	  -annotate +0+4 "South edge, 120 x 60 um around the cut" -colors 32 doc/images/grk_supply_pins.png
