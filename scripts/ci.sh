@@ -62,6 +62,23 @@ record pivot $?
 python3 model/grk_model.py --check > "$LOGS/model.log" 2>&1
 record model $?
 
+# Supply pins of a small abstract: closed under the bloated obstruction, open
+# once it is cut back, and closed again where an obstruction covers one. A
+# closed case must end in the check's own verdict, not in a crash.
+reach_closed() {
+  python3 scripts/check_reach.py "$1" --min-width 2.0 > "$LOGS/reach_closed.log" 2>&1
+  local status=$?
+  cat "$LOGS/reach_closed.log"
+  [ "$status" -eq 1 ] && grep -q "reachable pins on the .* edge, at least 3 are needed" "$LOGS/reach_closed.log"
+}
+{
+  reach_closed tests/reach/bloated.lef &&
+  python3 flow/handoff_lef.py tests/reach/bloated.lef --out "$LOGS/reach_cut.lef" &&
+  python3 scripts/check_reach.py "$LOGS/reach_cut.lef" --min-width 2.0 &&
+  reach_closed tests/reach/covered.lef
+} > "$LOGS/reach.log" 2>&1
+record reach $?
+
 wait "$equivalence_pid"
 record equivalence $?
 
