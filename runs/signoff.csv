@@ -15,3 +15,19 @@ grk,setup_slack_ns,0.322051
 grk,synth_cells,66861
 grk,timed_endpoints,99108
 grk,wire_length_um,4.78085e+06
+grk_supply_eco,bench_mbist_cycles,5150
+grk_supply_eco,bench_update_cycles,15169
+grk_supply_eco,cell_area_um2,1.22387e+06
+grk_supply_eco,core_area_um2,4.11044e+06
+grk_supply_eco,die_area_um2,4.20308e+06
+grk_supply_eco,excepted_endpoints,16996
+grk_supply_eco,exceptions,17
+grk_supply_eco,hold_slack_ns,0.018006
+grk_supply_eco,max_delays_ns,7.14
+grk_supply_eco,multicycles,9
+grk_supply_eco,period_ns,7.14
+grk_supply_eco,power_mw,64.4423
+grk_supply_eco,setup_slack_ns,0.322051
+grk_supply_eco,synth_cells,66861
+grk_supply_eco,timed_endpoints,99108
+grk_supply_eco,wire_length_um,4.78085e+06
