@@ -20,7 +20,8 @@ ECO_OUT    := build/signoff/grk_supply_eco
 # Targets
 # ============================================================================
 
-.PHONY: all ci cases checks signoff picture mbist-power drc-extra views reach supply-drop
+.PHONY: all ci cases checks signoff picture mbist-power drc-extra views reach supply-drop \
+        clock-insertion
 
 all: gds supply-eco handoff
 
@@ -42,8 +43,26 @@ checks: gds supply-eco
 	$(PYTHON) scripts/check_floorplan.py $(ECO_DEF) --settings flow/config.mk
 	$(PYTHON) scripts/scan_wirelength.py $(ECO_DEF)
 	$(MAKE) reach
+	$(MAKE) clock-insertion
 	$(MAKE) mbist-power
 	$(MAKE) views
+
+# Clock insertion delay and skew in each mode, on a routed DEF and the slow
+# SPEF of the same layout from the hand-off, one session a mode
+CLOCK_DEF  ?= $(ECO_DEF)
+CLOCK_SPEF ?= $(HANDOFF_DIR)/spef/grk_slow.spef
+CLOCK_WORK ?= build/clock_insertion
+
+clock-insertion: handoff
+	rm -rf $(CLOCK_WORK)
+	mkdir -p $(CLOCK_WORK)
+	for mode in $(MODES); do \
+	  $(SESSION_ENV) GRK_MODE=$$mode GRK_DEF=$(abspath $(CLOCK_DEF)) GRK_SPEF=$(abspath $(CLOCK_SPEF)) \
+	    GRK_REPORT=$(abspath $(CLOCK_WORK))/$$mode.txt \
+	    $(OPENROAD) -exit -threads 1 scripts/clock_insertion.tcl > $(CLOCK_WORK)/$$mode.log 2>&1 & \
+	done; status=0; for job in $$(jobs -p); do wait $$job || status=1; done; \
+	for mode in $(MODES); do cat $(CLOCK_WORK)/$$mode.txt 2>/dev/null || tail -3 $(CLOCK_WORK)/$$mode.log; done; \
+	exit $$status
 
 # Supply pins that the chip's router can reach on the handed-off abstract,
 # three a rail on each of the north and south edges at least

@@ -104,12 +104,14 @@ names  = ["path_data[24]", "path_data[25]", "path_data[26]", "path_data[27]", "s
 reason = "reserved bits of the path record, and register bits above 15, which no register implements"
 
 # ----------------------------------------------------------------------------
-# Registers that synthesis re-encodes
+# Registers paired by behaviour
 # ----------------------------------------------------------------------------
 
+# The other registers of the ingest pair by name, and what rests on random runs
+# is the multiplier, pivot and pulse points that the proof leaves undecided.
 [[retimed]]
-registers = ["u_ingest.*"]
-reason    = "synthesis re-encodes the ingest's averaging state and merges its equal bank address registers; the equivalence proof of the placed netlist pairs them"
+registers = ["u_ingest.dirty"]
+reason    = "the ingest's dirty flags reset to 1, and synthesis holds their complement in reset flip-flops, which the RTL check pairs by behaviour and not by name"
 
 # ----------------------------------------------------------------------------
 # Test logic added after synthesis

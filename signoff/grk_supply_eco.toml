@@ -20,7 +20,8 @@ gds   = "build/supply_eco/grk.gds"
 # make rebuilds unchanged. The layers listed here must not change at all.
 # TopMetal1, TopVia2 and TopMetal2 are left off, since the ECO cuts and draws
 # TopMetal2 and removes TopVia2 cuts, and a removed cut also counts as a
-# change on the TopMetal1 below it.
+# change on the TopMetal1 below it. The pins item compares the signal pins only,
+# so it stays in keep while the supply pins change by design.
 [frozen]
 start  = "build/grk/final/grk.def"
 keep   = ["netlist", "placement", "base_layers", "clock_tree", "ports", "pins", "pin_order", "outline"]
@@ -119,12 +120,14 @@ names  = ["path_data[24]", "path_data[25]", "path_data[26]", "path_data[27]", "s
 reason = "reserved bits of the path record, and register bits above 15, which no register implements"
 
 # ----------------------------------------------------------------------------
-# Registers that synthesis re-encodes
+# Registers paired by behaviour
 # ----------------------------------------------------------------------------
 
+# The other registers of the ingest pair by name, and what rests on random runs
+# is the multiplier, pivot and pulse points that the proof leaves undecided.
 [[retimed]]
-registers = ["u_ingest.*"]
-reason    = "synthesis re-encodes the ingest's averaging state and merges its equal bank address registers; the equivalence proof of the placed netlist pairs them"
+registers = ["u_ingest.dirty"]
+reason    = "the ingest's dirty flags reset to 1, and synthesis holds their complement in reset flip-flops, which the RTL check pairs by behaviour and not by name"
 
 # ----------------------------------------------------------------------------
 # Test logic added after synthesis

@@ -1,0 +1,269 @@
+# ----------------------------------------------------------------------------
+# clock_insertion.tcl
+# Clock insertion delay and skew on extracted parasitics
+# ----------------------------------------------------------------------------
+
+set kit_dir  $::env(KIT_DIR)
+set sram_dir $::env(GRK_SRAM_DIR)
+set macros   $::env(GRK_MACROS)
+set mode     $::env(GRK_MODE)
+
+set macro_pin_count 18
+set insertion_limit 3.0
+set skew_limit      0.6
+
+set faults {}
+proc fault {text} {
+  global faults
+  lappend faults $text
+}
+
+if {[catch {
+
+  # ==========================================================================
+  # Layout at the slow corner
+  # ==========================================================================
+
+  read_lef $kit_dir/lef/sg13g2_tech.lef
+  read_lef $kit_dir/lef/sg13g2_stdcell.lef
+  foreach macro $macros {
+    read_lef $sram_dir/lef/$macro.lef
+  }
+
+  read_liberty $kit_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+  foreach macro $macros {
+    read_liberty $sram_dir/lib/${macro}_slow_1p08V_125C.lib
+  }
+
+  read_def $::env(GRK_DEF)
+
+  set ::clock_tree_built 1
+  source $::env(GRK_ROOT)/constraints/grk_$mode.sdc
+
+  read_spef $::env(GRK_SPEF)
+
+  # ==========================================================================
+  # Annotation of the clock nets
+  # ==========================================================================
+
+  # The timer takes only pin loads on a net that the SPEF lacks, which
+  # understates the tree, so a clock net without parasitics is a fault.
+  with_output_to_variable text {report_parasitic_annotation -report_unannotated}
+  if {![regexp {Found \d+ unannotated drivers} $text]
+      || ![regexp {Found \d+ partially unannotated drivers} $text]} {
+    error "cannot read report_parasitic_annotation"
+  }
+
+  proc driver_pin {name} {
+    set pins [get_pins -quiet $name]
+    if {[llength $pins]} {
+      return [lindex $pins 0]
+    }
+    set ports [get_ports -quiet $name]
+    if {[llength $ports]} {
+      return [sta::get_port_pin [lindex $ports 0]]
+    }
+    error "report_parasitic_annotation names $name, which is no pin or port"
+  }
+
+  set unannotated_clock {}
+  foreach line [split $text "\n"] {
+    set name [string trim $line]
+    if {$name eq "" || [string match "Found *" $name]} {
+      continue
+    }
+    if {[sta::is_clock [driver_pin $name]]} {
+      lappend unannotated_clock $name
+    }
+  }
+
+  set clock_nets 0
+  foreach pin [get_pins -hierarchical -filter "direction == output" *] {
+    if {[sta::is_clock $pin]} {
+      incr clock_nets
+    }
+  }
+  foreach port [all_inputs] {
+    if {[sta::is_clock [sta::get_port_pin $port]]} {
+      incr clock_nets
+    }
+  }
+
+  if {[llength $unannotated_clock]} {
+    fault "[llength $unannotated_clock] clock net drivers lack parasitics: [lrange $unannotated_clock 0 4]"
+  }
+
+  # ==========================================================================
+  # Sinks
+  # ==========================================================================
+
+  # Early and late arrival of the clock's rising edge at a pin, with the
+  # mode's derates. The list is empty where the clock does not reach the pin.
+  proc source_rise_arrival {clock_name pin} {
+    with_output_to_variable text [list report_arrival -digits 6 $pin]
+    set late  {}
+    set early {}
+    foreach line [split $text "\n"] {
+      if {![regexp "^\\s*\\($clock_name \\^\\)\\s+(.*)$" $line -> edges]} {
+        continue
+      }
+      foreach {mark times} $edges {
+        if {[scan $times %f:%f low high] == 2} {
+          lappend early $low
+          lappend late $high
+        }
+      }
+    }
+    if {![llength $late]} {
+      return {}
+    }
+    list [tcl::mathfunc::min {*}$early] [tcl::mathfunc::max {*}$late]
+  }
+
+  proc cell_type {pin} {
+    get_property [get_cells -of_objects $pin] ref_name
+  }
+
+  # The clock gates hold a latch each but belong to the tree. A macro port's
+  # BIST clock pin shares the net of its clock pin, so only A_CLK and B_CLK
+  # count as the macro's clock pins.
+  proc clock_sinks {clock_name} {
+    set sinks {}
+    foreach pin [get_pins [all_registers -clock $clock_name -edge_triggered -clock_pins]] {
+      if {![string match RM_IHPSG13_* [cell_type $pin]]} {
+        lappend sinks register $pin
+      }
+    }
+    foreach pin [get_pins [all_registers -clock $clock_name -level_sensitive -clock_pins]] {
+      set type [cell_type $pin]
+      if {![string match RM_IHPSG13_* $type] && ![string match sg13g2_*lgcp* $type]} {
+        lappend sinks latch $pin
+      }
+    }
+    set macro_cells [get_cells -filter "ref_name =~ RM_IHPSG13_*" *]
+    foreach pin [get_pins -of_objects $macro_cells -filter "name == A_CLK || name == B_CLK"] {
+      if {[llength [source_rise_arrival $clock_name $pin]]} {
+        lappend sinks macro $pin
+      }
+    }
+    return $sinks
+  }
+
+  # ==========================================================================
+  # Arrivals by clock
+  # ==========================================================================
+
+  set lines {}
+  lappend lines "Clock arrivals in mode $mode, slow corner, extracted parasitics"
+  lappend lines "  DEF  $::env(GRK_DEF)"
+  lappend lines "  SPEF $::env(GRK_SPEF)"
+  lappend lines "  clock nets $clock_nets, without parasitics [llength $unannotated_clock]"
+  lappend lines "  Rising edge, late arrival with the 5% derate, over every sink"
+  lappend lines "  Mid arrival (mean of early and late) over registers and latches alone"
+  lappend lines [format "  %-9s %9s %7s %6s %9s %7s %7s %7s %8s %8s" clock registers latches macros \
+    unclocked min_ns max_ns skew_ns mid_mean mid_skew]
+
+  set figures {}
+  set extremes {}
+  set summary {}
+  foreach clock_name {clk axi_aclk tck} {
+    set counts [dict create register 0 latch 0 macro 0]
+    set unclocked 0
+    set late_times {}
+    set mid_times {}
+    set latest ""
+    set earliest ""
+    foreach {kind pin} [clock_sinks $clock_name] {
+      set arrival [source_rise_arrival $clock_name $pin]
+      if {![llength $arrival]} {
+        incr unclocked
+        continue
+      }
+      dict incr counts $kind
+      lassign $arrival early late
+      if {![llength $late_times] || $late > [lindex $latest 0]} {
+        set latest [list $late [get_full_name $pin]]
+      }
+      if {![llength $late_times] || $late < [lindex $earliest 0]} {
+        set earliest [list $late [get_full_name $pin]]
+      }
+      lappend late_times $late
+      if {$kind ne "macro"} {
+        lappend mid_times [expr {($early + $late) / 2}]
+      }
+    }
+
+    if {![llength $late_times]} {
+      fault "$clock_name reaches no sink"
+      continue
+    }
+    if {$unclocked} {
+      fault "$clock_name: $unclocked sinks have no arrival of the rising edge"
+    }
+    if {$clock_name eq "clk" && [dict get $counts macro] != $macro_pin_count} {
+      fault "clk reaches [dict get $counts macro] macro clock pins, not $macro_pin_count"
+    }
+
+    set low  [lindex $earliest 0]
+    set high [lindex $latest 0]
+    set skew [expr {$high - $low}]
+    set mid_mean 0.0
+    set mid_skew 0.0
+    if {[llength $mid_times]} {
+      set mid_mean [expr {[tcl::mathop::+ {*}$mid_times] / [llength $mid_times]}]
+      set mid_skew [expr {[tcl::mathfunc::max {*}$mid_times] - [tcl::mathfunc::min {*}$mid_times]}]
+    }
+    lappend lines [format "  %-9s %9d %7d %6d %9d %7.3f %7.3f %7.3f %8.3f %8.3f" $clock_name \
+      [dict get $counts register] [dict get $counts latch] [dict get $counts macro] $unclocked \
+      $low $high $skew $mid_mean $mid_skew]
+    lappend extremes [format "  %-9s latest   %.3f %s" $clock_name {*}$latest]
+    lappend extremes [format "  %-9s earliest %.3f %s" $clock_name {*}$earliest]
+    dict set summary $clock_name [list $high $skew]
+    lappend figures [format "FIGURE %s_insertion_%s_ns %.3f" $clock_name $mode $high]
+    lappend figures [format "FIGURE %s_skew_%s_ns %.3f" $clock_name $mode $skew]
+  }
+
+  lappend lines {*}$extremes
+
+  # ==========================================================================
+  # Limits of the core tree
+  # ==========================================================================
+
+  # A measurement that missed sinks or parasitics gives no figure.
+  if {[llength $faults]} {
+    set figures {}
+  } elseif {[dict exists $summary clk]} {
+    lassign [dict get $summary clk] high skew
+    lappend lines [format "  core insertion delay %6.3f ns, limit %.2f" $high $insertion_limit]
+    lappend lines [format "  core skew            %6.3f ns, limit %.2f" $skew $skew_limit]
+    if {$high > $insertion_limit} {
+      fault [format "core insertion delay %.3f ns over %.2f ns" $high $insertion_limit]
+    }
+    if {$skew > $skew_limit} {
+      fault [format "core skew %.3f ns over %.2f ns" $skew $skew_limit]
+    }
+  }
+
+  # ==========================================================================
+  # Result
+  # ==========================================================================
+
+  foreach text $faults {
+    lappend lines "  FAULT: $text"
+  }
+  lappend lines [expr {[llength $faults] ? "  Clock arrivals in mode $mode: FAIL" : "  Clock arrivals in mode $mode: PASS"}]
+  lappend lines {*}$figures
+
+  set file [open $::env(GRK_REPORT) w]
+  puts $file [join $lines "\n"]
+  close $file
+  puts [join $lines "\n"]
+
+} message]} {
+  puts "Error: $message"
+  exit 1
+}
+
+if {[llength $faults]} {
+  exit 1
+}
