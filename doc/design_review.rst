@@ -295,3 +295,69 @@ of the plan. They are entered in the same form.
        (commit f6a6d73).
      - ``make equivalence`` without the don't-care option; synthesis no longer
        warns of such reads
+
+5 Review of the supply-pin ECO
+==============================
+
+The findings below were raised on the plan of the supply-pin ECO after release 1.0,
+a metal-only change of TopMetal2 and TopVia2 on the signed-off routed database,
+before its script was written.
+The run record "Supply-pin ECO and release 1.1" holds the figures named in the last
+column.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - ECO1
+     - The sign-off command holds every layer listed under ``[frozen] layers``
+       unchanged. Listing TopMetal2 and TopVia2 as the changed layers fails on the
+       ECO's own cut and finger and leaves Metal1 to Metal5 uncompared, and a
+       removed TopVia2 cut also shows as a change on TopMetal1. ``nets_rerouted``
+       counts VDD and VSS, so a goal of zero fails.
+     - serious
+     - ``signoff/grk_supply_eco.toml`` lists the unchanged layers (Metal1 to Metal5,
+       Via1 to Via4, TopVia1). ``keep`` holds the netlist, placement, base layers,
+       clock tree, ports, pins, pin order and outline, and the goal is at most two
+       nets rerouted.
+     - the whole sign-off run of the ECO configuration, with the frozen check's 18
+       items and its figures (run record, section 3)
+   * - ECO2
+     - The hand-off writes the abstract with bloated obstructions, one rectangle over
+       the whole die on TopMetal2 too. Every release 1.0 supply pin lies 8 to 34 um
+       inside the die edge under that rectangle, so the chip can reach none of them,
+       and a reachability check reads zero pins, not four of six VSS pins.
+     - serious
+     - The hand-off cuts the TopMetal2 obstruction back around every supply pin,
+       and every pin reaches the die edge after the ECO. ``scripts/check_reach.py``
+       reads the handed-off LEF itself.
+     - ``make reach`` on the release 1.0 LEF (fails, 0 of 12 pins) and on the ECO's
+       LEF (12 of 12), ``make views``, and the reachability step of CI on small
+       abstracts (run record, section 4)
+   * - ECO3
+     - A TopMetal2 fill in the database would be crossed by the new pins and the
+       finger (short to fill, TM2Fil.c).
+     - minor
+     - None now, since the layout holds no fill. A later fill must be drawn after
+       the supply pins and keep clear of them.
+     - not applicable while no fill is drawn
+   * - ECO4
+     - The plan gives a 4 um gap between the 10 um edge straps, which run in parallel
+       for about 2,270 um. The kit's recommended rule TM2.bR asks 5 um between lines
+       wider than 5 um that run in parallel for over 50 um, and the main deck runs the
+       recommended rules.
+     - minor
+     - The gap was measured on the release 1.0 database as 4.0 um over 2,270.2 um.
+       The ECO narrows the VDD edge straps to 9 um on their inner side, which gives
+       5.0 um, and sizes the cut, the finger and the pins for 5.0 um to the other
+       rail (specification, section 11.2). The ECO script stops if any pin or strap
+       lies closer.
+     - the measured gap and the ECO script's spacing check, seen to fail at 4.0 um
+       with the narrowing taken out, and the main deck's DRC of the ECO layout
+       (run record, sections 2 and 5). The main deck reported nothing at the 4.0 um
+       gap of release 1.0 either, so its DRC alone does not show the fix.

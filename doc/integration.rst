@@ -18,20 +18,23 @@ given in the Ataraxy-GRK specification, and its ports, registers and ordering ru
 in the Ataraxy-GRK interface. These notes give what the chip must provide and
 respect around the block.
 
-All views and figures in these notes come from the final layout, layout run 26,
-unless another source is named. It was laid out from the RTL frozen at commit
-67d2347, and a rebuild at commit 3bd7007 gives the same DEF byte for byte (run
-record "Closure and release 1.0", section 1). Its timing, clock, power and drop
-figures come from the whole sign-off run of commit e1ab980 from a clean checkout,
-which rebuilt the layout and the views with ``make signoff``. That run gave SIGNOFF
-PASS with all 30 applicable checks passed, and the project's own checks that
-``make checks`` ran after it passed as well (section 8.5), so the block is signed
-off. Section 9 lists what the figures leave open.
+The block is delivered as release 1.1, the layout of release 1.0 (layout run 26)
+with the supply-pin ECO applied. The ECO changes only TopMetal2 and the TopVia2 cuts
+under it. It brings every supply pin to the die edge and leaves the cells, the
+signal and clock wiring and the signal pins of release 1.0 as they were, so the
+timing, the netlist and the scan chains are those of release 1.0 (specification,
+section 11.2). All views in these notes are written from the ECO database. The
+figures come from the whole sign-off runs of commit d7cef69 from a clean checkout,
+which rebuilt release 1.0 with ``make signoff``, applied the ECO, wrote the views and
+signed off both layouts, unless another source is named (run record "Supply-pin ECO
+and release 1.1"). Both runs gave SIGNOFF PASS, and the project's own checks of the
+ECO layout passed as well (section 8.5). Section 9 lists what the figures leave
+open.
 
 2 Views and corners
 ===================
 
-``make handoff`` writes the views from the final database into
+``make handoff`` writes the views from the ECO database into
 ``build/grk/handoff/``. They are listed below.
 
 .. list-table::
@@ -43,11 +46,12 @@ off. Section 9 lists what the figures leave open.
      - Content
    * - Layout
      - ``grk.gds``
-     - full layout with the 14 SRAM macros merged
+     - full layout of the ECO database with the 14 SRAM macros merged
    * - Abstract
      - ``grk.lef``
-     - outline, 268 pins, and an obstruction on all layers from Metal1 to
-       TopMetal2 over the whole die
+     - outline, 268 pins, an obstruction over the whole die on all layers from
+       Metal1 to TopMetal1, and on TopMetal2 the same obstruction with the twelve
+       supply pins cut out of it
    * - Timing models
      - ``lib/grk_slow.lib``, ``lib/grk_typ.lib``, ``lib/grk_fast.lib``
      - interface timing of the func mode, one model a corner
@@ -153,8 +157,9 @@ both timed at 40 ns.
 
 The block has three clock pins, listed below with the mean clock arrival at the
 block's port registers, from the pin to the register clock pins, at each corner.
-The arrivals are those of the sign-off clocks check in the whole sign-off run of
-commit e1ab980 from a clean checkout, and all modes give the same arrivals.
+The arrivals are those of the sign-off clocks check in the ECO's whole sign-off run
+of commit d7cef69 from a clean checkout, equal to those of release 1.0, and all modes
+give the same arrivals.
 
 .. list-table::
    :header-rows: 1
@@ -190,7 +195,7 @@ commit e1ab980 from a clean checkout, and all modes give the same arrivals.
 and the core are timed as synchronous paths, with no synchronizer, so the chip must
 deliver the two clocks with each rising edge of ``axi_aclk`` on a rising edge of
 ``clk`` at the pins. Sign-off times these paths with no offset between the pins. The
-setup and hold reports of the whole sign-off run of commit e1ab980 from a clean
+setup and hold reports of the whole sign-off runs of commit d7cef69 from a clean
 checkout list the worst paths of each path group in every mode and corner. In the
 func, capture and mbist modes no path between ``clk`` and ``axi_aclk`` is among
 them. The offset that the block tolerates is therefore not available from sign-off,
@@ -201,15 +206,41 @@ models cannot be used for this, because the crossing paths lie inside the block.
 shift the tester drives ``clk`` and ``axi_aclk`` alike at 40 ns with the same edges,
 so the chip's divider must be bypassed or both pins driven from the tester.
 
-The core clock tree has an insertion delay of 1.957 ns and a skew of 0.432 ns at the
-slow corner with the late derate, against the specification's 3.0 ns and 0.6 ns.
-These figures come from the project's clock report on the extracted final database,
-which ``make gds`` wrote for each mode in the whole sign-off run of commit e1ab980
-from a clean checkout, and all modes give the same figures. The report takes the
-router's own extraction, whose wire resistance is lower than that of sign-off (run
-record "Hand-off views read back", section 2). The despreader and the combiner must
-be balanced to the ``clk`` arrival of the table above, which comes from sign-off's
-extraction, because the port budgets count from it.
+The core clock tree's largest insertion delay and its skew, over every sink of
+``clk`` (8,629 registers, 116 lockup latches and 18 macro clock pins), are listed
+below for each mode at the slow corner, with the late derate. ``make
+clock-insertion`` measured them on the delivered DEF and slow SPEF, which come from
+sign-off's extraction, against the specification's 3.0 ns and 0.6 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 21 21 42
+
+   * - Mode
+     - Insertion delay
+     - Skew
+     - Latest and earliest sink
+   * - ``func``
+     - 2.106 ns
+     - 0.460 ns
+     - an ingest collar register, a covariance macro clock pin (1.646 ns)
+   * - ``shift``
+     - 2.106 ns
+     - 0.460 ns
+     - the same
+   * - ``capture``
+     - 2.106 ns
+     - 0.460 ns
+     - the same
+   * - ``mbist``
+     - 2.106 ns
+     - 0.460 ns
+     - the same
+
+No mode's case analysis cuts the tree, so the four modes agree. The macro clock pins
+arrive earliest, and over registers and latches alone the skew is 0.27 ns. The
+despreader and the combiner must be balanced to the ``clk`` arrival of the first
+table, the mean at the port registers, because the port budgets count from it.
 
 3.3 Port budgets
 ----------------
@@ -375,9 +406,9 @@ Metal3 that touches the die edge. Pin centres are at least 0.96 um apart on the
 south edge and 0.84 um apart on the west and east edges. The final DEF holds the
 same 268 pins in the same places.
 
-The abstract obstructs all layers from Metal1 to TopMetal2 over the whole die, so
-the chip routes nothing across the block and reaches the signal pins only at the die
-edge. The block needs no halo outside its outline. Its rows lie 10.08 um inside the
+The abstract obstructs all layers from Metal1 to TopMetal1 over the whole die, and
+TopMetal2 over the whole die but the twelve supply pins, so the chip routes nothing
+across the block and reaches the signal and supply pins only at the die edge. The block needs no halo outside its outline. Its rows lie 10.08 um inside the
 west edge, 10.40 um inside the east edge, 11.34 um inside the south edge and
 12.44 um inside the north edge, and the margin between them and the die edge holds
 signal wires and the supply edge straps of section 5.
@@ -388,10 +419,10 @@ signal wires and the supply edge straps of section 5.
 5.1 Supply pins
 ---------------
 
-VDD and VSS each have six pins on TopMetal2, three on the north edge and three on
-the south edge. Each edge carries a 10 um edge strap of each rail, and each pin is a
-20 x 10 um shape on its strap, at the west end, the middle and the east end. The
-edge straps are listed below.
+VDD and VSS each have six pins on TopMetal2, the top layer, three on the north edge
+and three on the south edge. Every pin is a rectangle 20 um along the edge that
+starts at the die edge and reaches across its rail's edge strap, so the chip's
+TopMetal2 straps meet the pins at the die edge. The edge straps are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -403,8 +434,8 @@ edge straps are listed below.
      - Strap, x (um)
    * - VDD
      - south
-     - 8.34 to 18.34
-     - 84.58 to 2,354.78
+     - 8.34 to 17.34
+     - 84.58 to 1,204.68 and 1,234.68 to 2,354.78
    * - VSS
      - south
      - 22.34 to 32.34
@@ -415,77 +446,63 @@ edge straps are listed below.
      - 46.78 to 2,392.58
    * - VDD
      - north
-     - 1,706.68 to 1,716.68
-     - 84.58 to 2,354.78
+     - 1,707.68 to 1,716.68
+     - 84.58 to 1,204.68 and 1,234.68 to 2,354.78
 
-The twelve pins are listed below. The north and south pins of a rail lie at the same
-x, and each pin covers the strap's full width. The last column gives whether the pin
-can be reached on TopMetal2 from outside the block. The abstract and the final DEF
+The VDD straps lie nearer the die edge than the VSS straps on both edges. Each VDD
+strap is cut from x = 1,204.68 to 1,234.68 um, and a 20 um VSS finger runs from the
+VSS strap through the cut to the die edge. Both halves of a VDD strap are joined to
+the grid by the TopMetal1 straps under them. The twelve pins are listed below. The
+north and south pins of a rail lie at the same x. The abstract and the ECO's DEF
 hold the same shapes.
 
 .. list-table::
    :header-rows: 1
-   :widths: 9 10 21 20 22 18
+   :widths: 10 16 24 24 26
 
    * - Net
      - Pin
      - x (um)
      - y, south edge (um)
      - y, north edge (um)
-     - Reachable
    * - VDD
      - west
      - 84.58 to 104.58
-     - 8.34 to 18.34
-     - 1,706.68 to 1,716.68
-     - yes
+     - 0 to 17.34
+     - 1,707.68 to 1,736.12
    * - VDD
-     - middle
-     - 1,209.68 to 1,229.68
-     - 8.34 to 18.34
-     - 1,706.68 to 1,716.68
-     - yes
+     - middle, west of the cut
+     - 1,184.68 to 1,204.68
+     - 0 to 17.34
+     - 1,707.68 to 1,736.12
    * - VDD
      - east
      - 2,334.78 to 2,354.78
-     - 8.34 to 18.34
-     - 1,706.68 to 1,716.68
-     - yes
+     - 0 to 17.34
+     - 1,707.68 to 1,736.12
    * - VSS
      - west
      - 46.78 to 66.78
-     - 22.34 to 32.34
-     - 1,692.68 to 1,702.68
-     - yes
+     - 0 to 32.34
+     - 1,692.68 to 1,736.12
    * - VSS
-     - middle
+     - middle, the finger
      - 1,209.68 to 1,229.68
-     - 22.34 to 32.34
-     - 1,692.68 to 1,702.68
-     - no
+     - 0 to 32.34
+     - 1,692.68 to 1,736.12
    * - VSS
      - east
      - 2,372.58 to 2,392.58
-     - 22.34 to 32.34
-     - 1,692.68 to 1,702.68
-     - yes
+     - 0 to 32.34
+     - 1,692.68 to 1,736.12
 
-No pin touches the die edge. The chip's TopMetal2 straps must run into the block's
-margin to reach the pins, 8.34 um to a VDD pin and 22.34 um to an end VSS pin, over
-the abstract's obstruction. The VDD straps lie nearer the die edge than the VSS
-straps on both edges. The VSS straps reach 37.8 um beyond each end of the VDD
-straps, so the end VSS pins lie 17.8 um clear of the VDD strap ends and can be
-reached from the die edge. The middle VSS pin of each edge lies directly behind the
-middle VDD pin, and the VDD strap covers it from the die edge. TopMetal2 is the top
-layer, so the middle VSS pins cannot be reached from outside the block, and the
-chip's grid can use only the four end VSS pins. VDD can be fed at all six pins.
-
-A trial layout (run 27) brought every pin out to the die edge across its strap and
-cut each VDD strap for 30 um at its middle, so that the middle VSS pin could pass
-through. Its grid, LVS, DRC and drop checks passed, but its clock tree and routing
-came out different, and it was not kept because its whole sign-off run found two
-pins over the slow corner's slew limit on a net that the router had detoured (run
-record "Closure and release 1.0", section 2).
+Pins of the two rails are at least 5.0 um apart on TopMetal2, the kit's recommended
+space for wide lines. The chip's straps that meet the pins must keep the same space
+from the other rail's pins, for example at the middle of each edge, where the VDD
+pin and the VSS finger are 5.0 um apart. ``make reach`` reads the handed-off
+abstract and finds all twelve pins reachable from outside the die on TopMetal2
+(run record "Supply-pin ECO and release 1.1", section 4). The chip's grid must connect all twelve, since the drop figures of
+section 5.2 hold only with every pin fed.
 
 5.2 IR-drop budget
 ------------------
@@ -505,33 +522,55 @@ which is given below for the 1.20 V supply.
      - Block, at 1.25 times
      - Left for the chip's grid
    * - VDD
-     - 0.60% (7.19 mV)
-     - 0.75% (8.99 mV)
-     - 1.25% (15.01 mV)
+     - 0.71% (8.49 mV)
+     - 0.88% (10.61 mV)
+     - 1.12% (13.39 mV)
    * - VSS
+     - 0.56% (6.76 mV)
+     - 0.70% (8.45 mV)
+     - 1.30% (15.55 mV)
+
+The measured drops come from the static IR check of the ECO's whole sign-off run,
+at the workload's power, with each rail held at its ideal voltage over its six pin
+shapes, which now reach the die edge. The other columns scale them by 1.25, since
+the drop is proportional to the power. At 1.25 times the workload the block draws
+about 67 mA (80.6 mW at 1.20 V) through each rail.
+
+The drop before and after the ECO is compared below. The release 1.0 figures with
+six pins come from its own sign-off run, and the one with four VSS pins from
+``make supply-drop`` on the release 1.0 layout with the two middle VSS pins left
+unfed, the pins that the chip could reach there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Layout and pins fed
+     - VDD
+     - VSS
+   * - Release 1.0, six pins a rail
+     - 0.60% (7.19 mV)
      - 0.57% (6.82 mV)
-     - 0.71% (8.53 mV)
-     - 1.29% (15.47 mV)
+   * - Release 1.0, four end VSS pins
+     - 0.60% (7.19 mV)
+     - 0.81% (9.68 mV)
+   * - Release 1.1, six pins a rail at the die edge
+     - 0.71% (8.49 mV)
+     - 0.56% (6.76 mV)
 
-The measured drops come from the static IR check of the whole sign-off run of commit
-e1ab980 from a clean checkout, at the workload's power. The other columns scale them
-by 1.25, since the drop is proportional to the power. At 1.25 times the workload the
-block draws about 67 mA (80.6 mW at 1.20 V) through each rail.
-
-Sign-off held all six pins of each rail at its ideal voltage, the two middle VSS
-pins included. The chip's grid can feed VSS only at its four end pins (section 5.1),
-so the VSS drop inside the block will be higher than the figure above, and the VSS
-row of the table holds for six pins only. The VSS drop with four pins has not been
-measured, so the VSS share left for the chip's grid is not known. The chip's grid
-must connect all six VDD pins and the four end VSS pins.
+The VDD drop rose by 0.11 points. The likely causes are the narrower and cut VDD
+edge straps and the middle VDD pin, which no longer lies over a TopMetal1 VDD strap,
+so that its current runs about 40 um along the strap to the next one. No run
+separated the two. The VSS drop is 0.24 points below that of release 1.0 as the chip
+could feed it, with its four end pins.
 
 6 Power
 =======
 
 The power of the two runs that the supply must carry is listed below, at the typical
 corner with the activity of each run. The workload figures are those of the sign-off
-power and static IR checks in the whole sign-off run of commit e1ab980 from a clean
-checkout, whose total matches the one recorded in ``runs/signoff.csv``. The MBIST
+power and static IR checks in the ECO's whole sign-off run of commit d7cef69 from a
+clean checkout, whose total matches the one recorded in ``runs/signoff.csv``. The MBIST
 figures are those of ``make mbist-power`` in that run, which runs the same two checks
 with the MBIST workload in the mbist mode.
 
@@ -558,10 +597,10 @@ with the MBIST workload in the mbist mode.
      - 6.15 mW
      - 14.54 mW
    * - Static drop, VDD
-     - 0.60%
-     - 0.43%
+     - 0.71%
+     - 0.48%
    * - Static drop, VSS
-     - 0.57%
+     - 0.56%
      - 0.36%
 
 The workload run (``test=workload``) holds two back-to-back updates of both carriers
@@ -681,7 +720,7 @@ listed with their scan input (``IN SCD``) and latches with their data input
 8.2 Scan procedure
 ------------------
 
-The tester applies the steps below. The scan simulation of the final netlist follows
+The tester applies the steps below. The scan simulation of the ECO netlist follows
 them.
 
 #. Release ``trst_n``, ``rst_n`` and ``axi_aresetn`` with all three clocks running,
@@ -740,16 +779,16 @@ sections 7 and 8.
 
 A ``trst_n`` or a 0 written to MBIST_START aborts a run in progress, and so does a
 ``rst_n``. A run took 5,150 core cycles in the testbench on the RTL and 5,154 in the
-MBIST simulation of the final netlist (section 8.5), both in the whole sign-off run
-of commit e1ab980 from a clean checkout. The count runs from the TAP write to the
+MBIST simulation of the ECO netlist (section 8.5), both in the whole sign-off run
+of commit d7cef69 from a clean checkout. The count runs from the TAP write to the
 first register read that shows done, against a limit of 20,000.
 
 8.5 Netlist simulations
 -----------------------
 
 The simulations below ran in ``make checks`` of the whole sign-off run of commit
-e1ab980 from a clean checkout, after the sign-off command had ended. Each one runs
-the netlist written from the final database, with the scan chains stitched, on the
+d7cef69 from a clean checkout, after the sign-off command had ended. Each one runs
+the netlist written from the ECO database, with the scan chains stitched, on the
 kit's functional cell models without cell delays.
 
 .. list-table::
@@ -781,15 +820,17 @@ The pass lines of the two logs are quoted below.
 The points below limit what the figures of these notes show.
 
 * Power and IR drop are estimates (section 6).
-* The middle VSS pin of each edge cannot be reached from outside the block, so the
-  chip's grid can use only the four end VSS pins. Sign-off held all six VSS pins at
-  ground, and the VSS drop with four pins has not been measured (sections 5.1 and
-  5.2).
 * The offset between ``clk`` and ``axi_aclk`` that the block tolerates is not
   available from sign-off, and the chip must time the crossing paths itself
   (section 3.2).
 * SRAM timing comes from the macros' Liberty views, with no extraction inside a
   macro.
-* The layout holds no metal fill, and sign-off did not check density. DRC was
-  signed off with the kit's main deck, and the kit's extra rule decks are not part
-  of the sign-off run (run record "Extra rule decks of DRC").
+* The layout holds no metal fill, and sign-off did not check density. A fill drawn
+  later must keep clear of the supply pins and of their paths to the die edge. DRC
+  was signed off with the kit's main deck, and the kit's extra rule decks are not
+  part of the sign-off run (run record "Extra rule decks of DRC"). They were not run
+  on the ECO layout.
+* The kit's main deck does not report its recommended space TM2.bR between two wide
+  TopMetal2 lines, so the 5.0 um between the rails at the edge straps and pins rests
+  on the ECO script's own check (run record "Supply-pin ECO and release 1.1",
+  section 2).

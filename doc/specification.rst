@@ -1278,6 +1278,9 @@ with east and west pins on Metal3 and south pins on Metal2.
 11 Power grid and IR drop
 =========================
 
+11.1 Grid
+---------
+
 The grid is listed below by layer.
 
 .. list-table::
@@ -1301,16 +1304,123 @@ The grid is listed below by layer.
      - 2.2 um at 75.6 um pitch
      - east to west, stopping short of the edge straps
    * - TopMetal2 edge straps
-     - 10 um, 4 um apart
-     - one VDD and one VSS strap along each of the north and south edges
+     - VDD 9 um, VSS 10 um, 5 um apart
+     - one VDD and one VSS strap along each of the north and south edges, VDD
+       nearer the die edge
 
-Each edge strap carries three pins of its rail, at its west end, its middle and its
-east end, 20 um long. This gives six pins a rail, three on each of the north and south
-edges, and keeps VDD and VSS on separate straps. The VDD straps lie nearer the die
-edge, so the middle VSS pin of each edge cannot be reached on TopMetal2 from outside
-the block, and only the four end pins of VSS serve the chip's grid. The 16 um pitch over the SRAMs lets a
-2 um VDD strap land on the ``VDDARRAY!`` window of the 64 x 64 macro, which covers
-only 18.9 um of its height.
+The 16 um pitch over the SRAMs lets a 2 um VDD strap land on the ``VDDARRAY!`` window
+of the 64 x 64 macro, which covers only 18.9 um of its height.
+
+11.2 Supply pins
+----------------
+
+Each rail has six pins on TopMetal2, three on each of the north and south edges. Every
+pin is a TopMetal2 rectangle 20 um along the edge that starts at the die edge and
+reaches across its edge strap, and the same rectangle is drawn as metal of its net.
+VSS has a pin at each end of its strap, where the VSS strap reaches 37.8 um beyond the
+VDD strap, and one in the middle of the edge. The middle pin is a finger from the VSS
+strap through a cut in the VDD strap to the die edge. VDD has a pin at each end of its
+strap and one at the west end of the cut. The pins were placed so by the supply-pin
+ECO of release 1.1, a change of TopMetal2 and TopVia2 only. Release 1.0 had 20 x 10 um
+pins on the straps, none at the die edge, and its VDD strap covered the middle VSS pin
+of each edge.
+
+The sizes come from the kit's TopMetal2 rules, listed below with what each sets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 56
+
+   * - Rule
+     - Value
+     - Sets
+   * - TM2.a
+     - width at least 2.00 um
+     - no shape of the ECO is narrower than 9 um
+   * - TM2.b
+     - space at least 2.00 um
+     - every space between the rails, which is at least 5 um
+   * - TM2.bR
+     - 5.00 um between lines where one is wider than 5 um and they run in parallel
+       for more than 50 um (recommended)
+     - the space between the edge straps, and between each pin or finger and the
+       other rail
+   * - TV2.a, TV2.b
+     - cut 0.90 um, space 1.06 um
+     - the cut rows under the narrowed VDD strap
+   * - TV2.c, TV2.d
+     - enclosure by TopMetal1 and TopMetal2 at least 0.50 um
+     - the number of cut rows that fit in the narrowed strap
+   * - DC current
+     - 16 mA a micrometre of width on TopMetal2
+     - the finger's width
+
+The gap between the edge straps was measured on the release 1.0 database as 4.0 um,
+over a parallel run of 2,270.2 um, with both straps 10 um wide, which is 1.0 um less
+than TM2.bR asks. The VDD strap gives up 1.0 um on its inner side and is 9 um wide,
+so the gap is 5.0 um. Its TopVia2 arrays of five cut rows need
+5 x 0.90 + 4 x 1.06 + 2 x 0.50 = 9.74 um and no longer fit, so they are replaced by
+arrays of four rows, 6.78 um high with 1.11 um of enclosure in the 9 um strap.
+
+The finger is as wide as a pin, 20 um, and carries up to 320 mA. At 1.25 times the
+sign-off power (64.44 mW at 1.20 V, section 11.3) a rail carries 67.1 mA, so one pin
+of six carries 11.2 mA, and the finger could carry the whole rail. The cut leaves
+5.0 um between the finger and each half of the VDD strap, so it is 30 um long. The
+parallel run there is the 9 um of the strap's width, where TM2.b alone would ask
+2 um, and the recommended space is kept anyway. Both halves of each VDD strap stay
+joined to VDD through the TopMetal1 straps under them, and the TopVia2 cuts inside
+the cut are removed. The middle VDD pin ends at the cut, 5.0 um from the finger. An
+end VSS pin lies 17.8 um from the end of the VDD strap. The pins are listed below, in
+um from the south-west corner of the 2,420.96 x 1,736.12 um die.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 12 26 26 26
+
+   * - Net
+     - Pin
+     - x
+     - y, south edge
+     - y, north edge
+   * - VDD
+     - west
+     - 84.58 to 104.58
+     - 0 to 17.34
+     - 1,707.68 to 1,736.12
+   * - VDD
+     - middle
+     - 1,184.68 to 1,204.68
+     - 0 to 17.34
+     - 1,707.68 to 1,736.12
+   * - VDD
+     - east
+     - 2,334.78 to 2,354.78
+     - 0 to 17.34
+     - 1,707.68 to 1,736.12
+   * - VSS
+     - west
+     - 46.78 to 66.78
+     - 0 to 32.34
+     - 1,692.68 to 1,736.12
+   * - VSS
+     - middle (finger)
+     - 1,209.68 to 1,229.68
+     - 0 to 32.34
+     - 1,692.68 to 1,736.12
+   * - VSS
+     - east
+     - 2,372.58 to 2,392.58
+     - 0 to 32.34
+     - 1,692.68 to 1,736.12
+
+The cut in each VDD strap runs from x = 1,204.68 to 1,234.68 um. The edge straps lie
+at y = 8.34 to 17.34 um (VDD) and 22.34 to 32.34 um (VSS) on the south edge, and at
+1,692.68 to 1,702.68 um (VSS) and 1,707.68 to 1,716.68 um (VDD) on the north edge.
+The abstract leaves every pin open on TopMetal2 from the die edge, so the chip can
+feed all twelve.
+
+11.3 IR drop
+------------
 
 Static IR drop must stay within 2% of the supply per rail at 1.25 times the higher
 power of back-to-back updates and a full MBIST run. Because the drop scales with the
@@ -1323,6 +1433,10 @@ is not included. The layout flow's own estimate on run 14, with the flow's defau
 activity in place of the workload's, gave 25.2 mV on VDD and 18.4 mV on VSS (2.1% and
 1.5% of 1.2 V) (Routing, section 5). The sign-off drop check with the workload's power
 decides.
+
+The sign-off check feeds each rail only at its six pins. With the pins of section
+11.2, release 1.1 drops 0.71% on VDD and 0.56% on VSS at the workload's power, so
+the chip's grid has 1.12% and 1.30% of the supply left at 1.25 times that power.
 
 12 Verification data
 ====================

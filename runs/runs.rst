@@ -18,7 +18,9 @@ records "First placements", "Clock trees", "Routing", "ECO stage" and "RTL
 freeze" give causes and fixes. Runs 24 to 26 give the figures of the flow's
 final report, before sign-off, and their overflow is the one gcell edge that
 global routing leaves one track over its adjusted capacity with free tracks
-beside it.
+beside it. Run 28 is the supply-pin ECO of run 26, which changes no cell and no
+signal wire, so it keeps the figures of run 26 (record "Supply-pin ECO and release
+1.1").
 
 === ===================================== ========= ======== ========= ======= ========== ===== ==========
 Run Design and settings                   Stage     WNS (ns) TNS (ns)  Hold    Overflow   DRC   Area (um2)
@@ -62,6 +64,8 @@ Run Design and settings                   Stage     WNS (ns) TNS (ns)  Hold    O
     order by nearest neighbour and 2-opt
 26  20b4aaf, frozen RTL (67d2347, no      GDS       +0.424   0.00      +0.013  1          0     2 148 550
     repeated column broadcast)
-27  404ba8a, as 26, supply pins from    GDS       +0.239   0.00      +0.028  2          0     2 150 750
-    the die edge, VDD straps cut; not kept
+27  404ba8a, as 26, supply pins from the  GDS       +0.239   0.00      +0.028  2          0     2 150 750
+    die edge, VDD straps cut; not kept
+28  supply-pin ECO of 26 (TopMetal2 and   ECO       +0.424   0.00      +0.013  1          0     2 148 550
+    TopVia2 only), release 1.1
 === ===================================== ========= ======== ========= ======= ========== ===== ==========
