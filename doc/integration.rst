@@ -539,7 +539,8 @@ about 67 mA (80.6 mW at 1.20 V) through each rail.
 The drop before and after the ECO is compared below. The release 1.0 figures with
 six pins come from its own sign-off run, and the one with four VSS pins from
 ``make supply-drop`` on the release 1.0 layout with the two middle VSS pins left
-unfed, the pins that the chip could reach there.
+unfed, so that VSS is fed only at the four end pins that a chip strap could reach
+there.
 
 .. list-table::
    :header-rows: 1
