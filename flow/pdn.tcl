@@ -29,9 +29,14 @@ set core_height [expr {double([[$block getCoreArea] dy]) / $dbu}]
 # Top straps
 set top_width  2.2
 set top_pitch  75.6
+
+# The edge straps keep the kit's recommended 5 um between wide TopMetal2
+# lines (TM2.bR). They stay 10 um wide, so the TopVia2 arrays of five cut
+# rows that pdngen draws under them still fit. The pair's pitch must hold
+# two straps and two spaces, or pdngen refuses it.
 set edge_width $::env(GRK_EDGE_STRAP)
-set edge_space 4.0
-set edge_zone  [expr {2 * $edge_width + $edge_space + 4.0}]
+set edge_space 5.0
+set edge_zone  [expr {2 * ($edge_width + $edge_space)}]
 
 # The east-west straps stop one pitch short of the edge straps.
 set strap_count [expr {int(($core_height - 2 * $edge_zone - $top_pitch / 2) / $top_pitch)}]
