@@ -73,7 +73,6 @@ STAGE_INPUTS_route     := flow/config_route.mk flow/route_global.tcl flow/route_
 STAGE_INPUTS_eco       := flow/eco.tcl
 STAGE_INPUTS_handoff   := flow/handoff.tcl flow/handoff_sdc.tcl flow/handoff_sdc.py flow/handoff_lef.py \
                           flow/scan_chains.tcl
-STAGE_INPUTS_supply_eco := flow/supply_eco.tcl
 STAGE_INPUTS_picture   := flow/picture.tcl
 
 .DELETE_ON_ERROR:
@@ -94,7 +93,7 @@ $(STAGE_DIR)/floorplan.key: $(NETLIST)
 # Synthesis
 # ============================================================================
 
-.PHONY: synth floorplan place cts route eco final gds supply-eco handoff
+.PHONY: synth floorplan place cts route eco final gds handoff
 
 $(NETLIST): $(STAGE_DIR)/synth.key
 	mkdir -p $(SYNTH_DIR)
@@ -266,40 +265,6 @@ gds: $(SIGNOFF_DIR)/synth/grk.v $(SIGNOFF_DIR)/final/grk.def $(SIGNOFF_DIR)/fina
      $(STAGE_DIR)/final_clocks.done $(ORFS_REPORTS)/6_final.png
 
 # ============================================================================
-# Supply-pin ECO
-# ============================================================================
-
-# Metal-only change of the supply straps and pins on a copy of the signed-off
-# routed database, in a session of laypnr; the flow's GDS merge then streams
-# it in a work folder of its own.
-ECO_DIR     := $(abspath build/supply_eco)
-ECO_WORK    := $(ECO_DIR)/orfs
-ECO_RESULTS := $(ECO_WORK)/results/ihp-sg13g2/grk/base
-ECO_LOGS    := $(ECO_WORK)/logs/ihp-sg13g2/grk/base
-ECO_DEF     := $(ECO_DIR)/grk.def
-ECO_GDS     := $(ECO_DIR)/grk.gds
-ECO_ODB     := $(ECO_RESULTS)/6_final.odb
-
-$(STAGE_DIR)/supply_eco.done: $(STAGE_DIR)/supply_eco.key $(STAGE_DIR)/final.done
-	rm -rf $(ECO_DIR)
-	mkdir -p $(ECO_RESULTS) $(ECO_LOGS)
-	cp $(ORFS_RESULTS)/6_final.odb $(ECO_DIR)/release.odb
-	cd $(ECO_DIR) && $(SESSION_ENV) GRK_DB=release.odb GRK_OUT=$(ECO_RESULTS)/6_final \
-	  $(LAYPNR) -exit -threads 1 $(CURDIR)/flow/supply_eco.tcl 2>&1 \
-	  | tee $(ECO_LOGS)/supply_eco.log; test $${PIPESTATUS[0]} -eq 0
-	$(call ORFS_IN,$(ECO_WORK)) do-gds
-	cp $(ECO_RESULTS)/6_final.def $(ECO_DEF)
-	cp $(ECO_RESULTS)/6_final.gds $(ECO_GDS)
-	touch $@
-
-$(ECO_DIR)/grk_eco.png: $(STAGE_DIR)/supply_eco.done $(STAGE_DIR)/picture.key
-	cd $(ECO_RESULTS) && QT_QPA_PLATFORM=offscreen $(SESSION_ENV) GRK_DEF=$(ECO_DEF) GRK_IMAGE=$@ \
-	  GRK_PINS_IMAGE=$(ECO_DIR)/grk_eco_pins.png \
-	  $(OPENROAD) -exit $(CURDIR)/flow/picture_eco.tcl > $(ECO_LOGS)/picture_eco.log 2>&1
-
-supply-eco: $(STAGE_DIR)/supply_eco.done
-
-# ============================================================================
 # Hand-off views
 # ============================================================================
 
@@ -308,17 +273,16 @@ supply-eco: $(STAGE_DIR)/supply_eco.done
 # extraction gave a sixth of their resistance, and its arrival helper chose
 # other registers. Timing models are written in one laypnr session a corner,
 # so no view takes another corner's delays. The abstract, the netlist and the
-# scan chains come from the slow session. Every view is written from the
-# supply-pin ECO's database. The abstract's bloated TopMetal2 obstruction is
-# cut back around the supply pins, which reach the die edge there.
+# scan chains come from the slow session. The abstract's bloated TopMetal2
+# obstruction is cut back around the supply pins, which reach the die edge.
 HANDOFF_WORK := $(FLOW_BUILD)/handoff
 
-$(STAGE_DIR)/handoff.done: $(STAGE_DIR)/handoff.key $(STAGE_DIR)/supply_eco.done
+$(STAGE_DIR)/handoff.done: $(STAGE_DIR)/handoff.key $(STAGE_DIR)/final.done
 	rm -rf $(HANDOFF_DIR) $(HANDOFF_WORK)
 	mkdir -p $(HANDOFF_DIR)/lib $(HANDOFF_WORK)
-	cd $(ECO_RESULTS) && $(SESSION_ENV) GRK_STEP=parasitics GRK_DEF=6_final.def GRK_OUT=$(HANDOFF_DIR) \
+	cd $(ORFS_RESULTS) && $(SESSION_ENV) GRK_STEP=parasitics GRK_DEF=6_final.def GRK_OUT=$(HANDOFF_DIR) \
 	  $(OPENROAD) -exit -threads 1 $(CURDIR)/flow/handoff.tcl > $(ORFS_LOGS)/handoff_parasitics.log 2>&1
-	cd $(ECO_RESULTS) && for mode in $(MODES); do \
+	cd $(ORFS_RESULTS) && for mode in $(MODES); do \
 	  for corner in $(CORNERS); do \
 	    $(SESSION_ENV) GRK_MODE=$$mode GRK_CORNER=$$corner GRK_DEF=6_final.def \
 	      GRK_SPEF=$(HANDOFF_DIR)/spef/grk_$$corner.spef GRK_ARRIVALS=$(HANDOFF_WORK)/$${mode}_$$corner.tsv \
@@ -330,7 +294,7 @@ $(STAGE_DIR)/handoff.done: $(STAGE_DIR)/handoff.key $(STAGE_DIR)/supply_eco.done
 	done
 	$(PYTHON) flow/handoff_sdc.py --root $(CURDIR) --arrivals $(HANDOFF_WORK) --out $(HANDOFF_DIR)/sdc \
 	  --summary $(ORFS_REPORTS)/handoff_references.tsv --modes $(MODES) --corners $(CORNERS)
-	cd $(ECO_RESULTS) && for corner in $(CORNERS); do \
+	cd $(ORFS_RESULTS) && for corner in $(CORNERS); do \
 	  $(SESSION_ENV) GRK_STEP=views GRK_CORNER=$$corner GRK_DB=6_final.odb GRK_OUT=$(HANDOFF_DIR) \
 	    $(LAYPNR) -exit -threads $(FLOW_THREADS) $(CURDIR)/flow/handoff.tcl \
 	    > $(ORFS_LOGS)/handoff_$$corner.log 2>&1 || exit 1; \
@@ -338,7 +302,7 @@ $(STAGE_DIR)/handoff.done: $(STAGE_DIR)/handoff.key $(STAGE_DIR)/supply_eco.done
 	$(PYTHON) flow/handoff_lef.py $(HANDOFF_DIR)/grk.lef --out $(HANDOFF_DIR)/grk.lef
 	touch $@
 
-$(HANDOFF_DIR)/grk.gds: $(STAGE_DIR)/supply_eco.done $(STAGE_DIR)/handoff.done
-	cp $(ECO_GDS) $@
+$(HANDOFF_DIR)/grk.gds: $(STAGE_DIR)/gds.done $(STAGE_DIR)/handoff.done
+	cp $(ORFS_RESULTS)/6_final.gds $@
 
 handoff: $(STAGE_DIR)/handoff.done $(HANDOFF_DIR)/grk.gds

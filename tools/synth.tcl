@@ -87,6 +87,20 @@ read_sdc -read_dir /opt/signoff $sdc_file
 set_dont_touch [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1" *]
 
 # ============================================================================
+# Clock gating
+# ============================================================================
+
+# Register enables become latch-based gates with a test enable, at most 512
+# registers each. The TAP stays ungated, since scan mode must not open its
+# registers. Registers behind an RTL gate are left out by name, as their
+# gate is reached through a port: the lanes, the pivot unit, the solution
+# stage and the macro collars. Those behind a gate of their own module are
+# left out by -not_behind_gates. Synthesis ties the new gates' test enable
+# low; the scan swap after the floorplan connects it to scan_en.
+set_clock_gating -cells sg13g2_slgcp_1 -max_bits 512 -not_behind_gates \
+  -except {u_tap.* u_mac_array.g_lane* u_mac_array.u_pivot.* u_mac_array.u_finish.* *.u_collar.*}
+
+# ============================================================================
 # Build and write
 # ============================================================================
 
@@ -95,3 +109,4 @@ report_results
 report_results > $out_dir/synth_results.txt
 report_checks -path_count 20 > $out_dir/synth_checks.txt
 write_netlist -flat $out_dir/$top.v
+write_hints $out_dir/hints
