@@ -12,9 +12,8 @@ include tools/tools.mk
 FINAL_DEF := build/grk/final/grk.def
 FINAL_ODB := $(ORFS_RESULTS)/6_final.odb
 
-# Release 1.1 is the supply-pin ECO of that layout.
-ECO_CONFIG := signoff/grk_supply_eco.toml
-ECO_OUT    := build/signoff/grk_supply_eco
+SIGNOFF_CONFIG := signoff/grk.toml
+SIGNOFF_OUT    := build/signoff/grk
 
 # ============================================================================
 # Targets
@@ -23,7 +22,7 @@ ECO_OUT    := build/signoff/grk_supply_eco
 .PHONY: all ci cases checks signoff picture mbist-power drc-extra views reach supply-drop \
         clock-insertion
 
-all: gds supply-eco handoff
+all: gds handoff
 
 # Checks of every landing
 ci:
@@ -34,14 +33,14 @@ cases:
 	$(PYTHON) model/gen_cases.py
 	$(PYTHON) model/grk_model.py --check
 
-# The project's own checks of the ECO layout, which is release 1.1
-checks: gds supply-eco
-	$(MAKE) scan-sim SIM_ODB=$(ECO_ODB)
-	$(MAKE) mbist-sim SIM_ODB=$(ECO_ODB)
+# The project's own checks of the final layout
+checks: gds handoff
+	$(MAKE) scan-sim SIM_ODB=$(FINAL_ODB)
+	$(MAKE) mbist-sim SIM_ODB=$(FINAL_ODB)
 	$(MAKE) reset-sim
 	$(MAKE) pivot-sim
-	$(PYTHON) scripts/check_floorplan.py $(ECO_DEF) --settings flow/config.mk
-	$(PYTHON) scripts/scan_wirelength.py $(ECO_DEF)
+	$(PYTHON) scripts/check_floorplan.py $(FINAL_DEF) --settings flow/config.mk
+	$(PYTHON) scripts/scan_wirelength.py $(FINAL_DEF)
 	$(MAKE) reach
 	$(MAKE) clock-insertion
 	$(MAKE) mbist-power
@@ -49,7 +48,7 @@ checks: gds supply-eco
 
 # Clock insertion delay and skew in each mode, on a routed DEF and the slow
 # SPEF of the same layout from the hand-off, one session a mode
-CLOCK_DEF  ?= $(ECO_DEF)
+CLOCK_DEF  ?= $(FINAL_DEF)
 CLOCK_SPEF ?= $(HANDOFF_DIR)/spef/grk_slow.spef
 CLOCK_WORK ?= build/clock_insertion
 
@@ -77,15 +76,15 @@ VIEWS_PYTHON ?= $(or $(PYTHON_EXE),$(PYTHON))
 VIEWS_WORK   ?= build/views
 
 views: handoff
-	$(VIEWS_PYTHON) scripts/check_views.py --views $(HANDOFF_DIR) --signoff $(ECO_OUT) \
+	$(VIEWS_PYTHON) scripts/check_views.py --views $(HANDOFF_DIR) --signoff $(SIGNOFF_OUT) \
 	  --work $(VIEWS_WORK) --kit-dir $(KIT_DIR) --sram-dir $(SRAM_DIR) --stream-map $(KIT_DIR)/sg13g2.map \
 	  --macros $(MACROS) --modes $(MODES) --corners $(CORNERS) --jobs 4
 
 # Power and static drop with the MBIST run as the workload, in mode mbist.
 # The sign-off configuration keeps the update workload, which draws more.
-mbist-power: supply-eco
+mbist-power: gds
 	mkdir -p build/power
-	{ cat $(ECO_CONFIG); printf '\n[power]\nworkload = "test=mbist"\nmode     = "mbist"\n'; } > build/power/grk.toml
+	{ cat $(SIGNOFF_CONFIG); printf '\n[power]\nworkload = "test=mbist"\nmode     = "mbist"\n'; } > build/power/grk.toml
 	signoff run build/power/grk.toml --only power,ir --out build/signoff/grk_mbist_power
 
 # DRC with the kit's extra rule decks as well, which the sign-off
@@ -105,18 +104,17 @@ drc-extra: gds
 # add --release.
 SIGNOFF_FLAGS ?=
 
-signoff: gds supply-eco handoff
+signoff: gds handoff
 	status=0; \
-	signoff run signoff/grk.toml $(SIGNOFF_FLAGS) || status=1; \
-	signoff run $(ECO_CONFIG) $(SIGNOFF_FLAGS) --out $(ECO_OUT) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k checks || status=1; \
 	exit $$status
 
 # Static drop of each rail fed at chosen supply pins only. SUPPLY_DROP_PINS
 # names the pins left unfed, as NET:x0,y0,x1,y1 boxes in um. Run with -j2 to
 # solve both rails at once.
-SUPPLY_DEF       ?= $(ECO_DEF)
-SUPPLY_POWER     ?= $(ECO_OUT)/power/instances.tsv
+SUPPLY_DEF       ?= $(FINAL_DEF)
+SUPPLY_POWER     ?= $(SIGNOFF_OUT)/power/instances.tsv
 SUPPLY_DROP_PINS ?=
 SUPPLY_WORK      ?= build/supply_drop
 SUPPLY_NETS      := VDD VSS
@@ -133,21 +131,24 @@ $(SUPPLY_NETS:%=supply-drop-%): supply-drop-%:
 	  || { tail -n 20 $(SUPPLY_WORK)/$*.log; exit 1; }
 	grep -A6 '^net ' $(SUPPLY_WORK)/$*.log
 
-# Small pictures of the ECO layout for the README: the whole die, and the
-# supply straps and pins around the south cut
-# Drawn at full width, where the viewer still shows standard cells, then
-# scaled down.
-# The die size is written under it, since the viewer's scale bar is lost in
-# the scaling.
-picture: $(ECO_DIR)/grk_eco.png
-	mkdir -p doc/images
+# Small pictures of the final layout for the README: the whole die, and the
+# supply straps and pins around the south cut. Drawn at full width, where the
+# viewer still shows standard cells, then scaled down. The die size is
+# written under it, since the viewer's scale bar is lost in the scaling.
+PICTURE_WORK := build/picture
+
+picture: gds
+	mkdir -p $(PICTURE_WORK) doc/images
+	QT_QPA_PLATFORM=offscreen $(SESSION_ENV) GRK_DEF=$(abspath $(FINAL_DEF)) \
+	  GRK_IMAGE=$(abspath $(PICTURE_WORK))/grk.png GRK_PINS_IMAGE=$(abspath $(PICTURE_WORK))/grk_pins.png \
+	  $(OPENROAD) -exit flow/picture_pins.tcl > $(PICTURE_WORK)/picture.log 2>&1
 	die=$$(awk '/^UNITS DISTANCE/ { unit = $$4 } \
 	  /^DIEAREA/ { printf "%.2f x %.2f um", ($$7 - $$3) / unit, ($$8 - $$4) / unit; exit }' \
-	  $(ECO_DEF)); \
+	  $(FINAL_DEF)); \
 	test -n "$$die"; \
-	convert $(ECO_DIR)/grk_eco.png -resize 640x \
+	convert $(PICTURE_WORK)/grk.png -resize 640x \
 	  -background white -gravity south -splice 0x24 -font DejaVu-Sans -fill black -pointsize 15 \
 	  -annotate +0+4 "Die $$die" -colors 64 doc/images/grk_layout.png
-	convert $(ECO_DIR)/grk_eco_pins.png -resize 480x \
+	convert $(PICTURE_WORK)/grk_pins.png -resize 480x \
 	  -background white -gravity south -splice 0x24 -font DejaVu-Sans -fill black -pointsize 13 \
 	  -annotate +0+4 "South edge, 120 x 60 um around the cut" -colors 32 doc/images/grk_supply_pins.png

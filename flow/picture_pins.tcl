@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------------
-# picture_eco.tcl
-# Pictures of the supply-pin ECO layout
+# picture_pins.tcl
+# Pictures of the die and its supply pins
 # ----------------------------------------------------------------------------
 
 set kit_dir  $::env(KIT_DIR)
@@ -13,7 +13,7 @@ foreach macro $::env(GRK_MACROS) {
 }
 read_def $::env(GRK_DEF)
 
-# Window around the south cut, from the finger that the ECO drew
+# Window around the south cut, from the middle VSS pin
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set die   [$block getDieArea]
