@@ -42,14 +42,16 @@ proc ::scan_is_repeater {inst} {
     regexp {^sg13g2_(buf|dlygate|inv|clkbuf|clkinv)} [[$inst getMaster] getName]
 }
 
-# The clock branch of a register: the clock gate or the port that its clock
-# comes from, through buffers and inverters.
+# The top-level clock branch of a register: the clock port, or the first
+# clock gate below the trunk, whether the RTL or synthesis placed it. A gate
+# behind another gate belongs to the upper gate's branch.
 proc ::scan_branch {inst} {
     set net [[$inst findITerm CLK] getNet]
+    set branch ""
     while {$net ne "NULL"} {
         foreach bterm [$net getBTerms] {
             if {[$bterm getIoType] eq "INPUT"} {
-                return [$bterm getName]
+                return [expr {$branch ne "" ? $branch : [$bterm getName]}]
             }
         }
         set driver [::scan_driver $net]
@@ -57,10 +59,15 @@ proc ::scan_branch {inst} {
             break
         }
         set cell [$driver getInst]
-        if {![regexp {^sg13g2_(buf|inv|clkbuf|clkinv)_} [[$cell getMaster] getName]]} {
+        set master [[$cell getMaster] getName]
+        if {$master eq "sg13g2_slgcp_1"} {
+            set branch [$cell getName]
+            set net [[$cell findITerm CLK] getNet]
+        } elseif {[regexp {^sg13g2_(buf|inv|clkbuf|clkinv)_} $master]} {
+            set net [[$cell findITerm A] getNet]
+        } else {
             return [$cell getName]
         }
-        set net [[$cell findITerm A] getNet]
     }
     error "scan_stitch: no clock source found for [$inst getName]"
 }
@@ -217,7 +224,8 @@ for {set c 0} {$c < $chain_count} {incr c} {
 # ============================================================================
 
 # scan_out is gated by the TAP's scan-mode register, found as the register
-# that drives the test enables of the clock gates.
+# that drives the test enables of the RTL clock gates. The gates that
+# synthesis adds take scan_en.
 set scan_mode ""
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} {
@@ -228,6 +236,9 @@ foreach inst [$block getInsts] {
     while {[set driver [::scan_driver $net]] ne "" && [::scan_is_repeater [$driver getInst]]} {
         set inverted [expr {$inverted ^ [string match sg13g2_*inv* [[[$driver getInst] getMaster] getName]]}]
         set net [[[$driver getInst] findITerm A] getNet]
+    }
+    if {!$inverted && [$block findBTerm scan_en] in [$net getBTerms]} {
+        continue
     }
     if {$inverted || ($scan_mode ne "" && $net ne $scan_mode)} {
         error "scan_stitch: the test enable of [$inst getName] does not come from the scan-mode register"

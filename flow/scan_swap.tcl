@@ -116,3 +116,51 @@ puts "scan_swap: $swapped flip-flops swapped to [$scan_master getName], $kept on
 if {$swapped == 0} {
     error "scan_swap: no flip-flop was swapped"
 }
+
+# ============================================================================
+# Test enable of the synthesis clock gates
+# ============================================================================
+
+# Synthesis ties the test enable of the gates that it adds low. They take
+# scan_en, so shift opens them and capture runs on the functional enables,
+# while the RTL gates keep the scan-mode register. No gate may sit on tck.
+set gates {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
+        lappend gates $inst
+    }
+}
+
+set opened 0
+set ties {}
+foreach inst $gates {
+    set test_enable [$inst findITerm SCE]
+    set net [$test_enable getNet]
+    set tie ""
+    if {$net ne "NULL"} {
+        foreach pin [$net getITerms] {
+            if {[$pin isOutputSignal] && [[[$pin getInst] getMaster] getName] eq "sg13g2_tielo"} {
+                set tie [$pin getInst]
+            }
+        }
+    }
+    if {$tie eq ""} {
+        continue
+    }
+    if {[::scan_clock_root [$inst findITerm CLK]] eq "tck"} {
+        error "scan_swap: the synthesis clock gate [$inst getName] is on tck"
+    }
+    $test_enable disconnect
+    $test_enable connect $scan_enable
+    dict set ties [$tie getName] $net
+    incr opened
+}
+
+# Tie cells left with no load go.
+dict for {name net} $ties {
+    if {[llength [$net getITerms]] == 1} {
+        odb::dbInst_destroy [$block findInst $name]
+        odb::dbNet_destroy $net
+    }
+}
+puts "scan_swap: $opened synthesis clock gates take scan_en as test enable"

@@ -272,18 +272,26 @@ class Netlist:
             net = self.net_of.get((driver[0], "A"))
 
     def branch(self, instance):
-        """Clock gate or port that a register's or a latch's clock comes from.
+        """Top-level clock branch of a register or a latch.
 
-        Copies that the clock tree step makes of a gate share its enable and
-        its clock, so they count as the gate's own branch.
+        A branch is the clock port, or the first clock gate below the trunk,
+        whether the RTL or synthesis placed it. A gate behind another gate
+        belongs to the upper gate's branch. Copies that the clock tree step
+        makes of a gate share its enable and its clock, so they count as the
+        gate's own branch.
         """
-        clock = self.net_of.get((instance, "CLK")) or self.net_of.get((instance, "GATE_N"))
-        driver = self.source(clock, CLOCK_BUFFERS)
-        if driver is None:
-            return None
-        if driver[0] == "PIN":
-            return driver[1]
-        return GATE_COPY.sub("", driver[0])
+        net = self.net_of.get((instance, "CLK")) or self.net_of.get((instance, "GATE_N"))
+        branch = None
+        while True:
+            driver = self.source(net, CLOCK_BUFFERS)
+            if driver is None:
+                return None
+            if driver[0] == "PIN":
+                return branch or driver[1]
+            if not CLOCK_GATES.match(self.master(driver[0])):
+                return branch or GATE_COPY.sub("", driver[0])
+            branch = GATE_COPY.sub("", driver[0])
+            net = self.net_of.get((driver[0], "CLK"))
 
     def root(self, instance):
         """Clock port behind a register, through gates and buffers."""
@@ -300,18 +308,28 @@ class Netlist:
         return None
 
 
-def scan_mode_source(netlist):
-    """Register behind the test enables of the clock gates, through buffers."""
+def scan_mode_source(netlist, problems):
+    """Register behind the test enables of the RTL clock gates, through buffers.
+
+    The gates that synthesis adds take scan_en as test enable instead, and
+    none of them may sit on tck.
+    """
     sources = set()
     for instance, component in netlist.components.items():
-        if CLOCK_GATES.match(component["master"]):
-            sources.add(netlist.source(netlist.net_of.get((instance, "SCE")), BUFFERS))
+        if not CLOCK_GATES.match(component["master"]):
+            continue
+        source = netlist.source(netlist.net_of.get((instance, "SCE")), BUFFERS)
+        if source == ("PIN", "scan_en"):
+            if netlist.root(instance) == "tck":
+                problems.append("the synthesis clock gate %s is on tck" % instance)
+            continue
+        sources.add(source)
     sources.discard(None)
     return sources.pop() if len(sources) == 1 else None
 
 
 def trace_chains(netlist, problems):
-    scan_mode = scan_mode_source(netlist)
+    scan_mode = scan_mode_source(netlist, problems)
     if scan_mode is None or scan_mode[0] == "PIN":
         problems.append("the clock gates' test enables do not come from one scan-mode register")
     chains = []
