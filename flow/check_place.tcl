@@ -45,7 +45,8 @@ read_sdc $sdc_file
 foreach query {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
   trace remove execution $query leave note_empty_query
 }
-source $kit_dir/setRC.tcl
+source $::env(GRK_ROOT)/flow/parasitics.tcl
+source_fitted_rc $::env(GRK_LAYER_RC) slow
 
 foreach query $empty_queries {
   fault "constraint matches nothing: $query"

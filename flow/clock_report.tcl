@@ -34,15 +34,14 @@ read_db $::env(GRK_DB)
 
 set ::clock_tree_built 1
 source $::env(GRK_ROOT)/constraints/grk_$mode.sdc
-source $kit_dir/setRC.tcl
+source $::env(GRK_ROOT)/flow/parasitics.tcl
+source_fitted_rc $::env(GRK_LAYER_RC) slow
 
 # A routed database is extracted, and the timer reads the result as SPEF.
 if {[info exists ::env(GRK_EXTRACT)] && $::env(GRK_EXTRACT)} {
-  set spef [file rootname $::env(GRK_REPORT)].spef
-  extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
-  write_spef $spef
-  read_spef $spef
-  file delete $spef
+  set prefix [file rootname $::env(GRK_REPORT)]
+  extract_like_signoff $kit_dir/rcx_patterns.rules $prefix {slow}
+  file delete ${prefix}_typ.spef ${prefix}_slow.spef
   set parasitics "extracted"
 } else {
   estimate_parasitics -placement

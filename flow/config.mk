@@ -29,6 +29,10 @@ export ADDITIONAL_TYP_LIBS  = $(foreach macro,$(GRK_MACROS),$(GRK_SRAM_DIR)/lib/
 
 export CORNERS = slow fast
 
+# Layer and via resistance and capacitance fitted per corner to sign-off's
+# extraction of the last release's routed nets (scripts/fit_rc.py)
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/rc_fitted.tcl
+
 # ============================================================================
 # Floorplan
 # ============================================================================

@@ -5,7 +5,6 @@
 
 set kit_dir  $::env(KIT_DIR)
 set sram_dir $::env(GRK_SRAM_DIR)
-set rules    $kit_dir/rcx_patterns.rules
 set reports  $::env(GRK_REPORTS)
 set fillers  {sg13g2_fill_2 sg13g2_fill_1}
 
@@ -24,21 +23,20 @@ read_db $::env(GRK_DB)
 
 set ::clock_tree_built 1
 source $::env(GRK_FLOW_SDC)
-source $kit_dir/setRC.tcl
+source $::env(GRK_LAYER_RC)
+source $::env(GRK_ROOT)/flow/parasitics.tcl
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
 # Slack at both corners and the detailed router's faults
 proc report_state {label} {
-  extract_parasitics -ext_model_file $::rules
-  write_spef $::reports/5_4_eco.spef
-  read_spef $::reports/5_4_eco.spef
+  extract_like_signoff $::kit_dir/rcx_patterns.rules $::reports/5_5_eco {{slow slow} {fast fast}}
   set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
   set hold  [sta::time_sta_ui [sta::worst_slack_cmd min]]
   set limits [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] +
                      [sta::max_fanout_violation_count]}]
   set faults 0
-  drt::check_drc -output_file $::reports/5_4_eco_drc.rpt
-  set report [open $::reports/5_4_eco_drc.rpt]
+  drt::check_drc -output_file $::reports/5_5_eco_drc.rpt
+  set report [open $::reports/5_5_eco_drc.rpt]
   foreach line [split [read $report] "\n"] {
     if {[string match "violation type:*" $line]} {
       incr faults
@@ -93,7 +91,7 @@ if {$setup < 0.0 || $hold < 0.0 || $limits > 0 || $faults > 0} {
   global_route -end_incremental
   puts "ECO: $changed cells added, sized or moved"
 
-  detailed_route -output_drc $reports/5_4_eco_route_drc.rpt
+  detailed_route -output_drc $reports/5_5_eco_route_drc.rpt
   filler_placement $fillers
   check_placement -verbose
   global_connect

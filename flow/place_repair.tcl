@@ -5,7 +5,7 @@
 
 # The stock placement stage repairs only slew, capacitance and fanout, so
 # setup is repaired here and legalized by the detailed placement after it.
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(LAYER_PARASITICS_FILE)
 set_dont_use $::env(DONT_USE_CELLS)
 estimate_parasitics -placement
 repair_timing -setup -repair_tns $::env(TNS_END_PERCENT)

@@ -13,3 +13,10 @@ set_global_routing_layer_adjustment Metal3 0.15
 set_global_routing_layer_adjustment Metal4 0.05
 set_global_routing_layer_adjustment Metal5 0.10
 
+
+# With per-corner layer values the router's estimate on global routes falls
+# back to routes through gcell centres, which read 81% more capacitance than
+# sign-off on the nets of release 1.1. The global-route stage estimates with
+# the slow corner's fitted values for both corners instead.
+source $::env(GRK_ROOT)/flow/parasitics.tcl
+source_fitted_rc $::env(LAYER_PARASITICS_FILE) slow
