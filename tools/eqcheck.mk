@@ -51,10 +51,12 @@ equivalence:
 	mkdir -p $(EQ_DIR)/rtl/in $(EQ_DIR)/layout/in $(EQ_DIR)/synth
 	date +%s > $(EQ_DIR)/start
 
-# Synthesis again with its stages kept. It must give the flow's netlist byte
-# for byte, which also shows that the RTL has not changed since.
+# Synthesis of the gated RTL again with its stages kept. It must give the
+# flow's netlist byte for byte, which also shows that neither the RTL nor the
+# gating step has changed since.
+	cp $(SYNTH_DIR)/rtl_findings.txt $(EQ_DIR)/synth/
 	cd $(EQ_DIR)/synth && $(EQ_SYNTH_ENV) $(GATESYN) $(CURDIR)/tools/eqcheck_stages.tcl \
-	  $(CURDIR)/tools/synth.tcl grk_top $(abspath $(RTL_LIST)) $(abspath $(FLOW_SDC)) $(EQ_DIR)/synth \
+	  $(CURDIR)/tools/synth.tcl grk_top $(GATED_LIST) $(abspath $(FLOW_SDC)) $(EQ_DIR)/synth \
 	  $(EQ_THREADS) > synth.log 2>&1
 	@cmp -s $(EQ_DIR)/synth/grk_top.v $(NETLIST) || \
 	  { echo "eqcheck: the RTL or synthesis changed after $(NETLIST) was built, run make place"; exit 1; }
@@ -80,6 +82,7 @@ equivalence:
 	  "clock: ['clk', 'axi_aclk', 'tck']" \
 	  "control_rule: off" \
 	  "constants: {scan_en: 0}" \
+	  "clock_gates: as_enables" \
 	  "hints: ['in/stages']" \
 	  "report_json: 'report.json'" \
 	  "log_file: 'eqcheck.log'" \

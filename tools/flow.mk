@@ -10,6 +10,7 @@
 GATESYN      ?= gatesyn
 LAYPNR       ?= /usr/local/bin/laypnr
 OPENROAD     ?= openroad
+YOSYS        ?= yosys
 PYTHON       ?= python3
 FLOW_HOME    ?= /opt/orfs/flow
 PDK_ROOT     ?= /opt/pdk
@@ -60,17 +61,20 @@ SDC_FILES := $(wildcard constraints/*.sdc)
 # key file holding the hashes of its inputs, rewritten only when they differ,
 # and a mark written when the stage ends. Marks follow each other by date,
 # so a redone stage redoes every stage after it.
-STAGE_INPUTS_synth     := $(DESIGN_JSON) $(RTL_FILES) $(SDC_FILES) tools/synth.tcl flow/unit_cells.py
+STAGE_INPUTS_synth     := $(DESIGN_JSON) $(RTL_FILES) $(SDC_FILES) flow/clock_gating.tcl tools/synth.tcl \
+                          flow/unit_cells.py
 STAGE_INPUTS_floorplan := $(NETLIST) $(SYNTH_DIR)/cells_by_unit.txt $(SDC_FILES) flow/config.mk \
                           flow/floorplan_size.tcl flow/floorplan_post.tcl flow/scan_swap.tcl \
                           flow/floorplan.tcl flow/rows.tcl flow/pdn.tcl flow/pdn_pins.tcl \
-                          flow/tracks.tcl flow/route_layers.tcl
+                          flow/tracks.tcl flow/route_layers.tcl flow/rc_fitted.tcl flow/parasitics.tcl
 STAGE_INPUTS_place     := flow/pins.tcl flow/place_post.tcl flow/scan_stitch.tcl flow/scan_order.py flow/scan_chains.tcl \
                           flow/place_repair.tcl flow/check_place.tcl
 STAGE_INPUTS_cts       := flow/config_cts.mk flow/cts_gates.tcl flow/cts_post.tcl
-STAGE_INPUTS_clocks    := flow/clock_report.tcl
+STAGE_INPUTS_clocks    := flow/clock_report.tcl flow/parasitics.tcl
 STAGE_INPUTS_route     := flow/config_route.mk flow/route_global.tcl flow/route_detail.tcl
-STAGE_INPUTS_eco       := flow/eco.tcl
+STAGE_INPUTS_recover   := flow/write_def.tcl flow/extract_signoff.tcl flow/recover.tcl flow/rc_fitted.tcl \
+                          flow/parasitics.tcl
+STAGE_INPUTS_eco       := flow/eco.tcl flow/rc_fitted.tcl flow/parasitics.tcl
 STAGE_INPUTS_handoff   := flow/handoff.tcl flow/handoff_sdc.tcl flow/handoff_sdc.py flow/handoff_lef.py \
                           flow/scan_chains.tcl
 STAGE_INPUTS_picture   := flow/picture.tcl
@@ -93,15 +97,28 @@ $(STAGE_DIR)/floorplan.key: $(NETLIST)
 # Synthesis
 # ============================================================================
 
-.PHONY: synth floorplan place cts route eco final gds handoff
+.PHONY: synth floorplan place cts route recover eco final gds handoff
+
+# gatesyn leaves nearly every enable in the core ungated: the scan-mode
+# bypass of the reset synchronizers, selected from the tck domain, makes the
+# clear of each core register untimed for it. The gates are therefore put in
+# by Yosys on the RTL first, and gatesyn builds the gated design. The RTL's
+# warnings come from a reference reading of the RTL itself.
+GATED_RTL  := $(SYNTH_DIR)/gated.v
+GATED_LIST := $(SYNTH_DIR)/gated_files.txt
 
 $(NETLIST): $(STAGE_DIR)/synth.key
 	mkdir -p $(SYNTH_DIR)
 	$(PYTHON) -c 'import json, os; design = json.load(open("$(DESIGN_JSON)")); \
 	  folders = ["+incdir+" + os.path.abspath(folder) for folder in design.get("inc") or []]; \
 	  print("\n".join(folders + [os.path.abspath(path) for path in design["files"]]))' > $(RTL_LIST)
+	$(GATESYN) ref --top grk_top $(foreach lib,$(SLOW_LIBS),--lib $(lib)) --findings $(SYNTH_DIR)/rtl_findings.txt \
+	  -o $(SYNTH_DIR)/rtl_reference.v -f $(abspath $(RTL_LIST)) > $(SYNTH_DIR)/rtl_reference.log 2>&1
+	GRK_LIBERTY="$(SLOW_LIBS)" GRK_RTL_LIST=$(abspath $(RTL_LIST)) GRK_GATED=$(GATED_RTL) \
+	  $(YOSYS) -q -l $(SYNTH_DIR)/clock_gating.log -c flow/clock_gating.tcl > /dev/null
+	echo $(GATED_RTL) > $(GATED_LIST)
 	cd $(SYNTH_DIR) && PLATFORM_DIR=$(KIT_DIR) SRAM_DIR=$(SRAM_DIR) GRK_MACROS="$(MACROS)" \
-	  $(GATESYN) $(CURDIR)/tools/synth.tcl grk_top $(abspath $(RTL_LIST)) $(abspath $(FLOW_SDC)) \
+	  $(GATESYN) $(CURDIR)/tools/synth.tcl grk_top $(GATED_LIST) $(abspath $(FLOW_SDC)) \
 	  $(SYNTH_DIR) $(FLOW_THREADS) 2>&1 | tee $(SYNTH_DIR)/synth.log; test $${PIPESTATUS[0]} -eq 0
 	$(PYTHON) flow/unit_cells.py $(NETLIST) $(SYNTH_DIR)/cells_by_unit.txt $(SLOW_LIBS)
 	touch $@
@@ -124,7 +141,7 @@ ORFS = $(call ORFS_IN,$(ORFS_WORK))
 
 # Environment of the project's own laypnr and openroad sessions
 SESSION_ENV = GRK_ROOT=$(CURDIR) GRK_FLOW_SDC=$(abspath $(FLOW_SDC)) GRK_SRAM_DIR=$(SRAM_DIR) \
-              GRK_MACROS="$(MACROS)" KIT_DIR=$(KIT_DIR)
+              GRK_MACROS="$(MACROS)" KIT_DIR=$(KIT_DIR) GRK_LAYER_RC=$(CURDIR)/flow/rc_fitted.tcl
 
 # Removes the results, logs and reports of the stages from the given number on
 define clear_from
@@ -207,18 +224,38 @@ $(STAGE_DIR)/route.done: $(STAGE_DIR)/route.key $(STAGE_DIR)/cts.done $(STAGE_DI
 	$(ORFS) do-route
 	touch $@
 
-# The ECO always starts from the routed and filled database, so it can be
-# rerun as often as its script changes.
-$(STAGE_DIR)/eco.done: $(STAGE_DIR)/eco.key $(STAGE_DIR)/route.done
+# Power recovery starts from the routed and filled database with sign-off's
+# parasitics: OpenROAD extracts a DEF of it as sign-off does, since laypnr
+# reads no SPEF of another corner setting, and laypnr's session reads them.
+RECOVER_WORK := $(ORFS_RESULTS)/recover
+
+$(STAGE_DIR)/recover.done: $(STAGE_DIR)/recover.key $(STAGE_DIR)/route.done
 	$(call clear_from,6)
-	rm -f $(ORFS_RESULTS)/5_4_eco.* $(ORFS_LOGS)/5_4_eco.log
-	cd $(ORFS_RESULTS) && $(SESSION_ENV) GRK_DB=5_3_fillcell.odb GRK_OUT=5_4_eco GRK_REPORTS=$(ORFS_REPORTS) \
+	rm -rf $(RECOVER_WORK) $(ORFS_RESULTS)/5_4_recover.* $(ORFS_LOGS)/5_4_recover*.log
+	mkdir -p $(RECOVER_WORK)
+	cd $(ORFS_RESULTS) && $(SESSION_ENV) GRK_DB=5_3_fillcell.odb GRK_DEF=$(RECOVER_WORK)/5_3_fillcell.def \
+	  $(LAYPNR) -exit -threads $(FLOW_THREADS) $(CURDIR)/flow/write_def.tcl > $(ORFS_LOGS)/5_4_recover_def.log 2>&1
+	cd $(RECOVER_WORK) && $(SESSION_ENV) GRK_DEF=5_3_fillcell.def GRK_OUT=$(RECOVER_WORK) \
+	  $(OPENROAD) -exit -threads 1 $(CURDIR)/flow/extract_signoff.tcl > $(ORFS_LOGS)/5_4_recover_extract.log 2>&1
+	cd $(ORFS_RESULTS) && $(SESSION_ENV) GRK_DB=5_3_fillcell.odb GRK_OUT=5_4_recover GRK_REPORTS=$(ORFS_REPORTS) \
+	  GRK_SPEF_SLOW=$(RECOVER_WORK)/grk_slow.spef GRK_SPEF_FAST=$(RECOVER_WORK)/grk_fast.spef \
+	  $(LAYPNR) -exit -threads $(FLOW_THREADS) $(CURDIR)/flow/recover.tcl 2>&1 \
+	  | tee $(ORFS_LOGS)/5_4_recover.log; test $${PIPESTATUS[0]} -eq 0
+	touch $@
+
+# The ECO starts from the recovered database, so it can be rerun as often as
+# its script changes.
+$(STAGE_DIR)/eco.done: $(STAGE_DIR)/eco.key $(STAGE_DIR)/recover.done
+	$(call clear_from,6)
+	rm -f $(ORFS_RESULTS)/5_5_eco.* $(ORFS_LOGS)/5_5_eco.log
+	cd $(ORFS_RESULTS) && $(SESSION_ENV) GRK_DB=5_4_recover.odb GRK_OUT=5_5_eco GRK_REPORTS=$(ORFS_REPORTS) \
 	  $(LAYPNR) -exit -threads $(FLOW_THREADS) $(CURDIR)/flow/eco.tcl 2>&1 \
-	  | tee $(ORFS_LOGS)/5_4_eco.log; test $${PIPESTATUS[0]} -eq 0
-	cp $(ORFS_RESULTS)/5_4_eco.odb $(ORFS_RESULTS)/5_route.odb
+	  | tee $(ORFS_LOGS)/5_5_eco.log; test $${PIPESTATUS[0]} -eq 0
+	cp $(ORFS_RESULTS)/5_5_eco.odb $(ORFS_RESULTS)/5_route.odb
 	touch $@
 
 route: $(STAGE_DIR)/route.done
+recover: $(STAGE_DIR)/recover.done
 eco: $(STAGE_DIR)/eco.done
 
 # ----------------------------------------------------------------------------

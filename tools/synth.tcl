@@ -55,10 +55,9 @@ read_rtl -top $top {*}$includes {*}$sources
 # ============================================================================
 
 # gatesyn prints at most 20 warnings of one code, and its manual names no
-# setting that lifts the limit. The findings of a reference reading hold every
-# warning of the RTL, so they are kept beside the netlist and printed here.
-write_reference -findings $out_dir/rtl_findings.txt $out_dir/rtl_reference.v
-
+# setting that lifts the limit. The findings of a reference reading of the
+# RTL hold every warning, so the build writes them beside the netlist and
+# they are printed here.
 set warning_count 0
 set findings_channel [open $out_dir/rtl_findings.txt]
 foreach line [split [read $findings_channel] "\n"] {
@@ -83,22 +82,9 @@ set_design_rules -same_polarity
 # The constraints source the sign-off helper for their port budgets.
 read_sdc -read_dir /opt/signoff $sdc_file
 
-# An always-enabled clock gate stays only under dont_touch.
+# The clock gates of the RTL and those of the gating step ahead of synthesis
+# are kept as placed; an always-enabled one stays only under dont_touch.
 set_dont_touch [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1" *]
-
-# ============================================================================
-# Clock gating
-# ============================================================================
-
-# Register enables become latch-based gates with a test enable, at most 512
-# registers each. The TAP stays ungated, since scan mode must not open its
-# registers. Registers behind an RTL gate are left out by name, as their
-# gate is reached through a port: the lanes, the pivot unit, the solution
-# stage and the macro collars. Those behind a gate of their own module are
-# left out by -not_behind_gates. Synthesis ties the new gates' test enable
-# low; the scan swap after the floorplan connects it to scan_en.
-set_clock_gating -cells sg13g2_slgcp_1 -max_bits 512 -not_behind_gates \
-  -except {u_tap.* u_mac_array.g_lane* u_mac_array.u_pivot.* u_mac_array.u_finish.* *.u_collar.*}
 
 # ============================================================================
 # Build and write
@@ -109,4 +95,3 @@ report_results
 report_results > $out_dir/synth_results.txt
 report_checks -path_count 20 > $out_dir/synth_checks.txt
 write_netlist -flat $out_dir/$top.v
-write_hints $out_dir/hints
