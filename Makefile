@@ -20,7 +20,7 @@ SIGNOFF_OUT    := build/signoff/grk
 # ============================================================================
 
 .PHONY: all ci cases checks signoff picture mbist-power drc-extra views reach supply-drop \
-        clock-insertion
+        clock-insertion power-breakdown
 
 all: gds handoff
 
@@ -86,6 +86,15 @@ mbist-power: gds
 	mkdir -p build/power
 	{ cat $(SIGNOFF_CONFIG); printf '\n[power]\nworkload = "test=mbist"\nmode     = "mbist"\n'; } > build/power/grk.toml
 	signoff run build/power/grk.toml --only power,ir --out build/signoff/grk_mbist_power
+
+# Workload power by class, unit and register enable, from a sign-off run's
+# power and activity and the DEF of the same layout
+POWER_DIR  ?= $(SIGNOFF_OUT)
+POWER_DEF  ?= $(FINAL_DEF)
+POWER_WORK ?= build/power_breakdown
+
+power-breakdown:
+	$(PYTHON) scripts/power_breakdown.py $(POWER_DIR) $(POWER_DEF) --out $(POWER_WORK)
 
 # DRC with the kit's extra rule decks as well, which the sign-off
 # configuration leaves out, on a copy of the final layout so that a rebuild
