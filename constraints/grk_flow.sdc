@@ -25,11 +25,15 @@ source [file join $sdc_dir grk_clocks.sdc]
 
 source [file join $sdc_dir grk_test_controls.sdc]
 
-# Scan mode comes from a TAP register that changes only while clk is stopped,
-# so it is held at 0 here as a static signal. scan_en and the MBIST enables
-# stay free, so that the shift paths get hold repair and the MBIST paths are
-# timed with the functional ones at the core clock.
-set_case_analysis 0 $scan_mode_output
+# Scan mode, scan_en and the MBIST enables stay free, so that the shift paths
+# get hold repair, the MBIST paths are timed with the functional ones at the
+# core clock, and the reset synchronizers' scan bypass from rst_n is timed as
+# in the scan modes. Held at 0, scan mode hid that bypass, and the reset tree
+# that it drives missed recovery by 0.87 ns in shift and capture. Scan mode
+# itself changes only while the clocks are stopped and every mode of sign-off
+# holds it constant, so its own paths into the core and register-port clocks
+# are not timed.
+set_false_path -from [get_clocks tck] -through $scan_mode_output -to [get_clocks {clk axi_aclk}]
 
 # ============================================================================
 # Environment, ports and crossings
@@ -48,3 +52,9 @@ source [file join $sdc_dir grk_crossings.sdc]
 # bound them no looser than shift does.
 set_multicycle_path -setup 5 -end -from $scan_inputs
 set_multicycle_path -hold  4 -end -from $scan_inputs
+
+# With scan mode free, the chain ends reach scan_out through its gates. The
+# tester strobes scan_out at least one shift period after a capture pulse, as
+# in the capture mode, and the scan simulation asserts it.
+set_multicycle_path -setup 5 -end -to $scan_outputs
+set_multicycle_path -hold  4 -end -to $scan_outputs
