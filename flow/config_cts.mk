@@ -13,9 +13,15 @@ export CTS_BUF_DISTANCE = 1500
 
 # The tree builder's own options, such as a skew bound, come from the tool
 # layer in CTS_TOOL_ARGS.
+# The clusters of eight sinks are driven by the kit's 2x buffer or inverter.
+# Left to choose, the tree builder drove them with 4x to 16x cells, and its
+# leaves drew more than half of the clock network's power on the workload.
+export CTS_SINK_BUFFERS = sg13g2_buf_2 sg13g2_inv_2
+
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
                   -sink_clustering_size $(CTS_CLUSTER_SIZE) \
                   -distance_between_buffers $(CTS_BUF_DISTANCE) \
+                  -sink_clustering_buffer {$(CTS_SINK_BUFFERS)} \
                   $(CTS_TOOL_ARGS)
 
 # Clock gates over 512 registers are copied before the tree is built.
