@@ -37,9 +37,12 @@ endef
 # Equivalence
 # ============================================================================
 
-# The proof runs in two steps. The RTL is proved against the netlist as
-# stitched after global placement, whose registers and logic the synthesis
-# stages still describe. That netlist is then proved against the placed one
+# The proof runs in two steps. The gated RTL that synthesis reads is proved
+# against the netlist as stitched after global placement, whose registers and
+# logic the synthesis stages still describe. The RTL against the gated RTL
+# rests on sign-off's RTL check of the synthesized netlist: proved against
+# the RTL itself, the search paired no register, since the stages name the
+# gated text's nets, and with them it left 249 points open after 15 minutes. That netlist is then proved against the placed one
 # register by register, since repair changes only logic between registers.
 # Proved in one step, the repaired logic left the search without an answer
 # after 20 minutes.
@@ -66,10 +69,10 @@ equivalence:
 	cp $(EQ_DIR)/rtl/in/grk_top.v $(EQ_DIR)/layout/in/stitched.v
 	$(call eq_netlist,$(EQ_PLACED_ODB),$(EQ_DIR)/layout/in/placed.v)
 	$(GATESYN) ref --top grk_top $(foreach lib,$(SLOW_LIBS),--lib $(lib)) --remove-port scan_out \
-	  --findings $(EQ_DIR)/rtl/in/findings.txt -o $(EQ_DIR)/rtl/in/ref.v -f $(abspath $(RTL_LIST)) \
+	  --findings $(EQ_DIR)/rtl/in/findings.txt -o $(EQ_DIR)/rtl/in/ref.v -f $(GATED_LIST) \
 	  > $(EQ_DIR)/rtl/ref.log 2>&1
 
-# RTL against the stitched netlist
+# Gated RTL against the stitched netlist
 	printf '%s\n' \
 	  "input_paths:" \
 	  "  - ['in/ref.v', 'in/ref.v.boxes']" \
@@ -82,7 +85,6 @@ equivalence:
 	  "clock: ['clk', 'axi_aclk', 'tck']" \
 	  "control_rule: off" \
 	  "constants: {scan_en: 0}" \
-	  "clock_gates: as_enables" \
 	  "hints: ['in/stages']" \
 	  "report_json: 'report.json'" \
 	  "log_file: 'eqcheck.log'" \

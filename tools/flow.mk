@@ -102,8 +102,9 @@ $(STAGE_DIR)/floorplan.key: $(NETLIST)
 # gatesyn leaves nearly every enable in the core ungated: the scan-mode
 # bypass of the reset synchronizers, selected from the tck domain, makes the
 # clear of each core register untimed for it. The gates are therefore put in
-# by Yosys on the RTL first, and gatesyn builds the gated design. The RTL's
-# warnings come from a reference reading of the RTL itself.
+# by Yosys on the RTL first, and gatesyn builds the gated design with the
+# RTL of the modules that the gating step leaves whole. The RTL's warnings
+# come from a reference reading of the RTL itself.
 GATED_RTL  := $(SYNTH_DIR)/gated.v
 GATED_LIST := $(SYNTH_DIR)/gated_files.txt
 
@@ -115,8 +116,7 @@ $(NETLIST): $(STAGE_DIR)/synth.key
 	$(GATESYN) ref --top grk_top $(foreach lib,$(SLOW_LIBS),--lib $(lib)) --findings $(SYNTH_DIR)/rtl_findings.txt \
 	  -o $(SYNTH_DIR)/rtl_reference.v -f $(abspath $(RTL_LIST)) > $(SYNTH_DIR)/rtl_reference.log 2>&1
 	GRK_LIBERTY="$(SLOW_LIBS)" GRK_RTL_LIST=$(abspath $(RTL_LIST)) GRK_GATED=$(GATED_RTL) \
-	  $(YOSYS) -q -l $(SYNTH_DIR)/clock_gating.log -c flow/clock_gating.tcl > /dev/null
-	echo $(GATED_RTL) > $(GATED_LIST)
+	  GRK_GATED_LIST=$(GATED_LIST) $(YOSYS) -q -l $(SYNTH_DIR)/clock_gating.log -c flow/clock_gating.tcl > /dev/null
 	cd $(SYNTH_DIR) && PLATFORM_DIR=$(KIT_DIR) SRAM_DIR=$(SRAM_DIR) GRK_MACROS="$(MACROS)" \
 	  $(GATESYN) $(CURDIR)/tools/synth.tcl grk_top $(GATED_LIST) $(abspath $(FLOW_SDC)) \
 	  $(SYNTH_DIR) $(FLOW_THREADS) 2>&1 | tee $(SYNTH_DIR)/synth.log; test $${PIPESTATUS[0]} -eq 0
