@@ -181,6 +181,7 @@ module grk_scan_tb;
   realtime           first_delay  = 0.0;
   real               strobe_delay = SHIFT_PERIOD;
   int                capture_errors;
+  int                exit_errors = 0;
 
   grk_scan_ends u_ends (.last_q(chain_end));
 
@@ -390,7 +391,26 @@ module grk_scan_tb;
     capture_errors = 0;
     capture_test();
 
-    if (mismatches == 0 && compared > 0 && capture_errors == 0) begin
+    // Scan mode left through the TAP. The scan-mode register must read back
+    // 0, and scan_out must fall to 0 with it.
+    begin
+      logic [31:0] readback;
+      scan_en = 1'b0;
+      tck_on  = 1'b1;
+      tap_write_scan_mode(1'b0);
+      scan_mode = 1'b0;
+      tap_scan(1'b0, 1, 32'b0, readback);
+      #(SHIFT_PERIOD);
+      if (readback[0] !== 1'b0 || scan_out !== 8'h00) begin
+        exit_errors++;
+        $error("scan-sim: exit FAIL, scan mode reads back %b and scan_out is %b after writing 0",
+               readback[0], scan_out);
+      end else begin
+        $display("scan-sim: exit PASS, scan mode reads back 0 and scan_out is 0");
+      end
+    end
+
+    if (mismatches == 0 && compared > 0 && capture_errors == 0 && exit_errors == 0) begin
       string summary;
       summary = "";
       for (int c = 0; c < CHAINS; c++) begin
