@@ -361,3 +361,98 @@ column.
        with the narrowing taken out, and the main deck's DRC of the ECO layout
        (run record, sections 2 and 5). The main deck reported nothing at the 4.0 um
        gap of release 1.0 either, so its DRC alone does not show the fix.
+
+6 Review of the power recovery plan
+===================================
+
+The findings below were raised on the plan of release 1.2, a new layout of the frozen
+RTL whose workload power must fall by a tenth through clock gating in synthesis,
+before its scripts were written. The run record "Power recovery and release 1.2"
+holds the figures named in the last column.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - PR1
+     - With scan mode driving the test enable of every new gate, the TAP's
+       instruction and data registers get gates that scan mode holds open. They load
+       on every ``tck`` edge, scan mode can no longer be written back to 0, and the
+       bench's ``tap`` run fails on the netlists.
+     - serious
+     - Only registers clocked from the ``clk`` trunk, and those behind the lane,
+       solution-stage and pulse-datapath gates, are gated. The ``tck`` domain is never
+       selected. The scan swap stops on a gate of the gating step whose clock comes
+       from ``tck``, and the chain check reports one.
+     - the bench's ``tap`` run on the synthesized and final netlists (sign-off
+       ``gatesim``), ``make mbist-sim`` (TAP and register-port status), and
+       ``make scan-sim``, which now leaves scan mode through the TAP and reads the
+       scan-mode register back as 0 (run record, sections 3 and 8)
+   * - PR2
+     - A new gate whose test enable is scan mode loads its registers whenever scan mode
+       is 1, where the RTL loads them only on the enable. The RTL check and the
+       equivalence proof of the placed netlist hold only ``scan_en`` at 0, so every
+       new gate gives a counterexample.
+     - serious
+     - The gating step ties the new gates' test enable low, and the scan swap after
+       the floorplan connects it to ``scan_en``. The RTL gates keep scan mode. Shift
+       opens every new gate, and capture runs on the functional enables.
+     - sign-off's ``equiv``, ``rtl`` and ``gatesim`` checks, and the CI proof of the
+       gated RTL against the stitched and placed netlists with ``scan_en`` held at 0
+       (run record, sections 3 and 8)
+   * - PR3
+     - A gate of synthesis on the ``clk`` trunk is a top-level branch as an RTL gate
+       is. Treating it otherwise drops lockup latches that the requirements demand and
+       that the chain check asks for, and shift hold across such hops needs delay
+       cells on the scan nets.
+     - serious
+     - One definition of a top-level branch, the clock port or the first gate below
+       the trunk, RTL or synthesis, in ``flow/scan_stitch.tcl`` and
+       ``scripts/check_floorplan.py``. A gate behind another belongs to the upper
+       gate's branch. Chains are ordered by branch, with a lockup latch at every
+       change.
+     - the chain check of CI and of ``make checks``, shift-mode hold at the fast
+       corner, ``make scan-sim`` on the final netlist, and the scan wirelength (run
+       record, section 6)
+   * - PR4
+     - A second gate under a lane, pulse-builder or collar gate pushes its registers
+       past the latest sink, and delaying the macro clocks instead spends the
+       macro-input hold margin.
+     - serious
+     - The lanes, the solution stage and the pulse datapath, which hold most of the
+       enables behind RTL gates, get a second gate. They stay so because the clock
+       tree measured after clock tree synthesis keeps every sink of ``clk`` well within
+       0.6 ns, and sign-off meets macro-input hold. The pivot unit, the records'
+       groups and the macro collars get none.
+     - ``flow/clock_report.tcl`` after clock tree synthesis and
+       ``make clock-insertion`` on the hand-off SPEF in all four modes, and sign-off
+       hold at the fast corner (run record, section 6)
+   * - PR5
+     - Sign-off's slow and fast parasitics differ from the nominal capacitance by 12%
+       each way with the same resistance, so one fitted set is off by 12% at one
+       corner.
+     - minor
+     - Resistance and capacitance are fitted per layer and per corner, vias included,
+       each against the sign-off parasitics of that corner
+       (``scripts/fit_rc.py``, ``flow/rc_fitted.tcl``). Routed databases are extracted
+       as sign-off extracts them. The global-route stage alone estimates with the slow
+       corner's values at both corners, because the router's estimate on global routes
+       falls back to gcell centres under per-corner values.
+     - the correlation on nets left out of the fit and the slack, slew and clock
+       arrival against sign-off at both corners (run record, section 2)
+   * - PR6
+     - The worst hold path of release 1.1 runs through a buffer that no slew or
+       capacitance limit needs. Removing buffers judged on setup and slew takes it to
+       about -0.11 ns, and hold repair puts them back.
+     - minor
+     - The recovery stage (``flow/recover.tcl``) keeps every buffer or delay cell
+       whose removal would leave hold slack at either corner below its own delay plus
+       0.05 ns, and also those that setup, the slew and load limits or an SRAM pin
+       need.
+     - sign-off hold in every mode at both corners, and the counts of cells removed,
+       resized and added again (run record, section 7)

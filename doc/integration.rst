@@ -11,30 +11,29 @@ Ataraxy-GRK integration notes
 =======
 
 Ataraxy-GRK is delivered as one flat hard block, ``grk_top``, in IHP SG13G2, with a
-die of 2,420.96 x 1,736.12 um. It takes despreads and path records on its west
+die of 2,407.04 x 1,724.78 um. It takes despreads and path records on its west
 edge, returns the weights on its east edge, and has the register port, the TAP and
 the scan ports on its south edge. The north edge carries no signal. Its function is
 given in the Ataraxy-GRK specification, and its ports, registers and ordering rules
 in the Ataraxy-GRK interface. These notes give what the chip must provide and
 respect around the block.
 
-The block is delivered as release 1.1, the layout of release 1.0 (layout run 26)
-with the supply-pin ECO applied. The ECO changes only TopMetal2 and the TopVia2 cuts
-under it. It brings every supply pin to the die edge and leaves the cells, the
-signal and clock wiring and the signal pins of release 1.0 as they were, so the
-timing, the netlist and the scan chains are those of release 1.0 (specification,
-section 11.2). All views in these notes are written from the ECO database. The
-figures come from the whole sign-off runs of commit d7cef69 from a clean checkout,
-which rebuilt release 1.0 with ``make signoff``, applied the ECO, wrote the views and
-signed off both layouts, unless another source is named (run record "Supply-pin ECO
-and release 1.1"). Both runs gave SIGNOFF PASS, and the project's own checks of the
-ECO layout passed as well (section 8.5). Section 9 lists what the figures leave
-open.
+The block is delivered as release 1.2, a new layout of the RTL frozen at commit
+67d2347 (layout run 35). Clock gates on register enables, put in ahead of synthesis,
+and a clock tree with lighter leaves bring the workload power from 64.44 mW to
+54.62 mW (specification, section 9). The die is smaller than that of
+releases 1.0 and 1.1, so every pin has moved, and the power-grid script draws the
+twelve supply pins at the die edge, where release 1.1 had them by an ECO. The
+figures come from the whole sign-off run of commit 2ca8627 from a clean
+checkout, which rebuilt the block with ``make signoff``, wrote the views and signed
+it off, unless another source is named (run record "Power recovery and release
+1.2"). The project's own checks of the layout passed as well (section 8.5). Section 9
+lists what the figures leave open.
 
 2 Views and corners
 ===================
 
-``make handoff`` writes the views from the ECO database into
+``make handoff`` writes the views from the final database into
 ``build/grk/handoff/``. They are listed below.
 
 .. list-table::
@@ -46,7 +45,7 @@ open.
      - Content
    * - Layout
      - ``grk.gds``
-     - full layout of the ECO database with the 14 SRAM macros merged
+     - full layout with the 14 SRAM macros merged
    * - Abstract
      - ``grk.lef``
      - outline, 268 pins, an obstruction over the whole die on all layers from
@@ -57,7 +56,7 @@ open.
      - interface timing of the func mode, one model a corner
    * - Netlist
      - ``grk.v``
-     - Verilog of the routed design with the scan chains stitched and the seven
+     - Verilog of the routed design with the scan chains stitched and the nine
        antenna diodes, without fillers or supply connections
    * - Parasitics
      - ``spef/grk_slow.spef``, ``spef/grk_typ.spef``, ``spef/grk_fast.spef``
@@ -157,9 +156,8 @@ both timed at 40 ns.
 
 The block has three clock pins, listed below with the mean clock arrival at the
 block's port registers, from the pin to the register clock pins, at each corner.
-The arrivals are those of the sign-off clocks check in the ECO's whole sign-off run
-of commit d7cef69 from a clean checkout, equal to those of release 1.0, and all modes
-give the same arrivals.
+The arrivals are those of the sign-off clocks check in the whole sign-off run of
+commit 2ca8627 from a clean checkout, and all modes give the same arrivals.
 
 .. list-table::
    :header-rows: 1
@@ -174,28 +172,28 @@ give the same arrivals.
    * - ``clk``
      - 7.14 ns
      - reference
-     - 1.868 ns
-     - 1.196 ns
-     - 0.810 ns
+     - 1.720 ns
+     - 1.100 ns
+     - 0.749 ns
    * - ``axi_aclk``
      - 14.28 ns
      - ``clk`` divided by 2, rising edges aligned at the pins
-     - 1.995 ns
-     - 1.257 ns
-     - 0.855 ns
+     - 1.793 ns
+     - 1.127 ns
+     - 0.763 ns
    * - ``tck``
      - 50 ns
      - asynchronous to both
-     - 0.305 ns
-     - 0.198 ns
-     - 0.140 ns
+     - 0.284 ns
+     - 0.180 ns
+     - 0.123 ns
 
 ``axi_aclk`` is declared as a clock generated from the ``clk`` pin at the
 ``axi_aclk`` pin, divided by 2 with no offset. All paths between the register file
 and the core are timed as synchronous paths, with no synchronizer, so the chip must
 deliver the two clocks with each rising edge of ``axi_aclk`` on a rising edge of
 ``clk`` at the pins. Sign-off times these paths with no offset between the pins. The
-setup and hold reports of the whole sign-off runs of commit d7cef69 from a clean
+setup and hold reports of the whole sign-off run of commit 2ca8627 from a clean
 checkout list the worst paths of each path group in every mode and corner. In the
 func, capture and mbist modes no path between ``clk`` and ``axi_aclk`` is among
 them. The offset that the block tolerates is therefore not available from sign-off,
@@ -207,7 +205,7 @@ shift the tester drives ``clk`` and ``axi_aclk`` alike at 40 ns with the same ed
 so the chip's divider must be bypassed or both pins driven from the tester.
 
 The core clock tree's largest insertion delay and its skew, over every sink of
-``clk`` (8,629 registers, 116 lockup latches and 18 macro clock pins), are listed
+``clk`` (8,629 registers, 143 lockup latches and 18 macro clock pins), are listed
 below for each mode at the slow corner, with the late derate. ``make
 clock-insertion`` measured them on the delivered DEF and slow SPEF, which come from
 sign-off's extraction, against the specification's 3.0 ns and 0.6 ns.
@@ -221,24 +219,26 @@ sign-off's extraction, against the specification's 3.0 ns and 0.6 ns.
      - Skew
      - Latest and earliest sink
    * - ``func``
-     - 2.106 ns
-     - 0.460 ns
-     - an ingest collar register, a covariance macro clock pin (1.646 ns)
+     - 1.928 ns
+     - 0.343 ns
+     - a lane register behind a lane gate and a gate of the gating step, a weight
+       bank macro clock pin (1.585 ns)
    * - ``shift``
-     - 2.106 ns
-     - 0.460 ns
+     - 1.928 ns
+     - 0.343 ns
      - the same
    * - ``capture``
-     - 2.106 ns
-     - 0.460 ns
+     - 1.928 ns
+     - 0.343 ns
      - the same
    * - ``mbist``
-     - 2.106 ns
-     - 0.460 ns
+     - 1.928 ns
+     - 0.343 ns
      - the same
 
 No mode's case analysis cuts the tree, so the four modes agree. The macro clock pins
-arrive earliest, and over registers and latches alone the skew is 0.27 ns. The
+arrive earliest, and over registers and latches alone the skew of the mid arrivals
+is 0.24 ns. The
 despreader and the combiner must be balanced to the ``clk`` arrival of the first
 table, the mean at the port registers, because the port budgets count from it.
 
@@ -294,7 +294,7 @@ budget of its forward signals. The budgets are listed below.
      - shift, capture
 
 At the slow corner, for example, a despread must reach its pin within
-1.868 + 2.9 = 4.768 ns of the ``clk`` edge at the ``clk`` pin. ``tdo`` changes on the
+1.720 + 2.9 = 4.620 ns of the ``clk`` edge at the ``clk`` pin. ``tdo`` changes on the
 falling edge of ``tck``.
 
 The exceptions are listed below, each with its reason.
@@ -318,6 +318,11 @@ The exceptions are listed below, each with its reason.
      - multicycle of 5 core periods for setup and 4 for hold
      - the tester strobes ``scan_out`` only in shift, at least one 40 ns shift
        period after the capture pulse
+   * - from the TAP's scan-mode register into ``clk`` and ``axi_aclk``, in the
+       flow's constraints only
+     - false path
+     - scan mode changes only while the clocks are stopped, and every mode of
+       sign-off holds it constant
 
 3.4 Environment
 ---------------
@@ -348,7 +353,7 @@ um from the south-west corner of the die.
      - Metal3
      - 37
      - ``dsp_*``
-     - y 1,068.1 to 1,098.3
+     - y 1,056.3 to 1,086.5
    * - West
      - Metal3
      - 50
@@ -363,43 +368,43 @@ um from the south-west corner of the die.
      - Metal2
      - 1
      - ``rst_n``
-     - x 1,618.1
+     - x 1,604.6
    * - South
      - Metal2
      - 1
      - ``clk``
-     - x 1,658.4
+     - x 1,644.0
    * - South
      - Metal2
      - 92
      - ``axi_aclk``, ``axi_aresetn`` and all ``s_axi_*`` ports but
        ``s_axi_wdata[31:16]``
-     - x 713.8 to 1,050.7
+     - x 703.2 to 999.8
    * - South
      - Metal2
      - 16
      - ``s_axi_wdata[31:16]``, not read by the block
-     - x 2.4 to 13.0 (bits 16 to 27), x 2,408.2 to 2,411.0 (bits 28 to 31)
+     - x 2.4 to 11.0 (bits 16 to 25), x 2,391.8 to 2,396.6 (bits 26 to 31)
    * - South
      - Metal2
      - 5
      - ``tck``, ``tms``, ``tdi``, ``tdo``, ``trst_n``
-     - x 842.4 to 853.9
+     - x 817.4 to 842.4
    * - South
      - Metal2
      - 1
      - ``scan_en``
-     - x 600.5
+     - x 170.4
    * - South
      - Metal2
      - 8
      - ``scan_out[7:0]``
-     - x 911.5 to 1,207.2
+     - x 887.5 to 1,207.2
    * - South
      - Metal2
      - 8
      - ``scan_in[7:0]``
-     - x 2,412.0 to 2,418.7
+     - x 2,397.6 to 2,404.3
 
 Each signal pin is a rectangle of 0.20 x 0.72 um on Metal2 or 0.72 x 0.20 um on
 Metal3 that touches the die edge. Pin centres are at least 0.96 um apart on the
@@ -408,10 +413,11 @@ same 268 pins in the same places.
 
 The abstract obstructs all layers from Metal1 to TopMetal1 over the whole die, and
 TopMetal2 over the whole die but the twelve supply pins, so the chip routes nothing
-across the block and reaches the signal and supply pins only at the die edge. The block needs no halo outside its outline. Its rows lie 10.08 um inside the
-west edge, 10.40 um inside the east edge, 11.34 um inside the south edge and
-12.44 um inside the north edge, and the margin between them and the die edge holds
-signal wires and the supply edge straps of section 5.
+across the block and reaches the signal and supply pins only at the die edge. The block needs no halo outside its outline. Its rows lie 10 um inside each edge,
+on the site and row grid, and the margin between them and the die edge holds signal
+wires and the supply edge straps of section 5. The die of release 1.2 is
+2,407.04 x 1,724.78 um, 13.92 um narrower and 11.34 um lower than that of releases
+1.0 and 1.1.
 
 5 Supply
 ========
@@ -422,7 +428,8 @@ signal wires and the supply edge straps of section 5.
 VDD and VSS each have six pins on TopMetal2, the top layer, three on the north edge
 and three on the south edge. Every pin is a rectangle 20 um along the edge that
 starts at the die edge and reaches across its rail's edge strap, so the chip's
-TopMetal2 straps meet the pins at the die edge. The edge straps are listed below.
+TopMetal2 straps meet the pins at the die edge. The edge straps, 10 um wide and
+5.0 um apart, are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -434,26 +441,26 @@ TopMetal2 straps meet the pins at the die edge. The edge straps are listed below
      - Strap, x (um)
    * - VDD
      - south
-     - 8.34 to 17.34
+     - 8.34 to 18.34
      - 84.58 to 1,204.68 and 1,234.68 to 2,354.78
    * - VSS
      - south
-     - 22.34 to 32.34
+     - 23.34 to 33.34
      - 46.78 to 2,392.58
    * - VSS
      - north
-     - 1,692.68 to 1,702.68
+     - 1,679.34 to 1,689.34
      - 46.78 to 2,392.58
    * - VDD
      - north
-     - 1,707.68 to 1,716.68
+     - 1,694.34 to 1,704.34
      - 84.58 to 1,204.68 and 1,234.68 to 2,354.78
 
 The VDD straps lie nearer the die edge than the VSS straps on both edges. Each VDD
 strap is cut from x = 1,204.68 to 1,234.68 um, and a 20 um VSS finger runs from the
 VSS strap through the cut to the die edge. Both halves of a VDD strap are joined to
 the grid by the TopMetal1 straps under them. The twelve pins are listed below. The
-north and south pins of a rail lie at the same x. The abstract and the ECO's DEF
+north and south pins of a rail lie at the same x. The abstract and the final DEF
 hold the same shapes.
 
 .. list-table::
@@ -468,41 +475,41 @@ hold the same shapes.
    * - VDD
      - west
      - 84.58 to 104.58
-     - 0 to 17.34
-     - 1,707.68 to 1,736.12
+     - 0 to 18.34
+     - 1,694.34 to 1,724.78
    * - VDD
      - middle, west of the cut
      - 1,184.68 to 1,204.68
-     - 0 to 17.34
-     - 1,707.68 to 1,736.12
+     - 0 to 18.34
+     - 1,694.34 to 1,724.78
    * - VDD
      - east
      - 2,334.78 to 2,354.78
-     - 0 to 17.34
-     - 1,707.68 to 1,736.12
+     - 0 to 18.34
+     - 1,694.34 to 1,724.78
    * - VSS
      - west
      - 46.78 to 66.78
-     - 0 to 32.34
-     - 1,692.68 to 1,736.12
+     - 0 to 33.34
+     - 1,679.34 to 1,724.78
    * - VSS
      - middle, the finger
      - 1,209.68 to 1,229.68
-     - 0 to 32.34
-     - 1,692.68 to 1,736.12
+     - 0 to 33.34
+     - 1,679.34 to 1,724.78
    * - VSS
      - east
      - 2,372.58 to 2,392.58
-     - 0 to 32.34
-     - 1,692.68 to 1,736.12
+     - 0 to 33.34
+     - 1,679.34 to 1,724.78
 
 Pins of the two rails are at least 5.0 um apart on TopMetal2, the kit's recommended
 space for wide lines. The chip's straps that meet the pins must keep the same space
 from the other rail's pins, for example at the middle of each edge, where the VDD
 pin and the VSS finger are 5.0 um apart. ``make reach`` reads the handed-off
-abstract and finds all twelve pins reachable from outside the die on TopMetal2
-(run record "Supply-pin ECO and release 1.1", section 4). The chip's grid must connect all twelve, since the drop figures of
-section 5.2 hold only with every pin fed.
+abstract and finds all twelve pins reachable from outside the die on TopMetal2. The
+chip's grid must connect all twelve, since the drop figures of section 5.2 hold only
+with every pin fed.
 
 5.2 IR-drop budget
 ------------------
@@ -518,97 +525,81 @@ which is given below for the 1.20 V supply.
    :widths: 12 30 30 28
 
    * - Rail
-     - Block, at 64.44 mW
+     - Block, at 54.62 mW
      - Block, at 1.25 times
      - Left for the chip's grid
    * - VDD
+     - 0.57% (6.79 mV)
      - 0.71% (8.49 mV)
-     - 0.88% (10.61 mV)
-     - 1.12% (13.39 mV)
+     - 1.29% (15.51 mV)
    * - VSS
-     - 0.56% (6.76 mV)
-     - 0.70% (8.45 mV)
-     - 1.30% (15.55 mV)
+     - 0.48% (5.70 mV)
+     - 0.59% (7.13 mV)
+     - 1.41% (16.87 mV)
 
-The measured drops come from the static IR check of the ECO's whole sign-off run,
-at the workload's power, with each rail held at its ideal voltage over its six pin
-shapes, which now reach the die edge. The other columns scale them by 1.25, since
-the drop is proportional to the power. At 1.25 times the workload the block draws
-about 67 mA (80.6 mW at 1.20 V) through each rail.
-
-The drop before and after the ECO is compared below. The release 1.0 figures with
-six pins come from its own sign-off run, and the one with four VSS pins from
-``make supply-drop`` on the release 1.0 layout with the two middle VSS pins left
-unfed, so that VSS is fed only at the four end pins that a chip strap could reach
-there.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 40 30 30
-
-   * - Layout and pins fed
-     - VDD
-     - VSS
-   * - Release 1.0, six pins a rail
-     - 0.60% (7.19 mV)
-     - 0.57% (6.82 mV)
-   * - Release 1.0, four end VSS pins
-     - 0.60% (7.19 mV)
-     - 0.81% (9.68 mV)
-   * - Release 1.1, six pins a rail at the die edge
-     - 0.71% (8.49 mV)
-     - 0.56% (6.76 mV)
-
-The VDD drop rose by 0.11 points. The likely causes are the narrower and cut VDD
-edge straps and the middle VDD pin, which no longer lies over a TopMetal1 VDD strap,
-so that its current runs about 40 um along the strap to the next one. No run
-separated the two. The VSS drop is 0.24 points below that of release 1.0 as the chip
-could feed it, with its four end pins.
+The measured drops come from the static IR check of the whole sign-off run, at the
+workload's power, with each rail held at its ideal voltage over its six pin shapes
+at the die edge. The other columns scale them by 1.25, since the drop is
+proportional to the power. At 1.25 times the workload the block draws about 57 mA
+(68.3 mW at 1.20 V) through each rail. Release 1.1 dropped 0.71% on VDD and 0.56%
+on VSS at 64.44 mW.
 
 6 Power
 =======
 
 The power of the two runs that the supply must carry is listed below, at the typical
-corner with the activity of each run. The workload figures are those of the sign-off
-power and static IR checks in the ECO's whole sign-off run of commit d7cef69 from a
-clean checkout, whose total matches the one recorded in ``runs/signoff.csv``. The MBIST
-figures are those of ``make mbist-power`` in that run, which runs the same two checks
-with the MBIST workload in the mbist mode.
+corner with the activity of each run, with the workload of release 1.1 beside it.
+The workload figures are those of the sign-off power and static IR checks in the
+whole sign-off run of commit 2ca8627 from a clean checkout, whose total matches the
+one recorded in ``runs/signoff.csv``. The MBIST figures are those of
+``make mbist-power`` in that run, which runs the same two checks with the MBIST
+workload in the mbist mode.
 
 .. list-table::
    :header-rows: 1
-   :widths: 52 24 24
+   :widths: 40 20 20 20
 
    * - Figure
      - Workload
      - MBIST
+     - Workload, release 1.1
    * - Total power
+     - 54.62 mW
+     - 38.28 mW
      - 64.44 mW
-     - 42.40 mW
    * - Clock network
+     - 11.23 mW
+     - 7.80 mW
      - 15.30 mW
-     - 9.28 mW
    * - Registers and latches
+     - 27.68 mW
+     - 14.63 mW
      - 33.22 mW
-     - 17.18 mW
    * - Combinational cells
+     - 9.57 mW
+     - 1.31 mW
      - 9.78 mW
-     - 1.40 mW
    * - SRAM macros, from their Liberty power
-     - 6.15 mW
+     - 6.14 mW
      - 14.54 mW
+     - 6.15 mW
    * - Static drop, VDD
-     - 0.71%
-     - 0.48%
-   * - Static drop, VSS
-     - 0.56%
+     - 0.57%
      - 0.36%
+     - 0.71%
+   * - Static drop, VSS
+     - 0.48%
+     - 0.30%
+     - 0.56%
 
 The workload run (``test=workload``) holds two back-to-back updates of both carriers
 in the func mode, and the MBIST run (``test=mbist``) a full March C- run over the TAP
 in the mbist mode. Both figures are estimates. The activity comes from a simulation
 without cell delays, so glitch power is left out, and each SRAM is represented by
-its Liberty power and its abstract, so the drop inside a macro is not included.
+its Liberty power and its abstract, so the drop inside a macro is not included. The
+clock gates of release 1.2 open only while their registers load, so a workload with
+more traffic than two back-to-back updates draws more; ``make power-breakdown``
+gives the load fraction of every enable group.
 
 7 Resets
 ========
@@ -666,7 +657,7 @@ form eight chains with one ``scan_en``, from ``scan_in[c]`` to
 ``scan_out[c]``. ``scan_out[c]`` is the last element of chain c ANDed with scan
 mode, so it is 0 outside scan mode. A lockup latch (``sg13g2_dllrq_1``) sits wherever
 a chain passes from one clock or clock branch to another. It adds no shift cycle.
-The chains of layout run 26 are listed below, counted from ``grk_scan_chains.def``.
+The chains of layout run 35 are listed below, counted from ``grk_scan_chains.def``.
 
 .. list-table::
    :header-rows: 1
@@ -682,35 +673,35 @@ The chains of layout run 26 are listed below, counted from ``grk_scan_chains.def
      - 0
    * - 1
      - 1,093
-     - 0
+     - 2
      - 0
    * - 2
      - 1,093
-     - 51
-     - 192
+     - 23
+     - 32
    * - 3
      - 1,093
-     - 31
+     - 67
      - 0
    * - 4
      - 1,092
-     - 2
-     - 32
+     - 18
+     - 144
    * - 5
      - 1,092
      - 1
      - 0
    * - 6
      - 1,092
-     - 2
-     - 32
+     - 1
+     - 0
    * - 7
      - 1,092
-     - 29
-     - 416, the last register among them
+     - 31
+     - 496
    * - Total
      - 8,740
-     - 117
+     - 144
      - 672
 
 The definition is a DEF ``SCANCHAINS`` section with one ``ORDERED`` list a chain, in
@@ -721,8 +712,8 @@ listed with their scan input (``IN SCD``) and latches with their data input
 8.2 Scan procedure
 ------------------
 
-The tester applies the steps below. The scan simulation of the ECO netlist follows
-them.
+The tester applies the steps below. The scan simulation of the final netlist
+follows them.
 
 #. Release ``trst_n``, ``rst_n`` and ``axi_aresetn`` with all three clocks running,
    then stop ``clk`` and ``axi_aclk``.
@@ -757,8 +748,8 @@ these outputs at each capture pulse. They are named ``*.u_port.rdata[i]``,
 ``*.u_port_a.rdata[i]`` and ``*.u_port_b.rdata[i]`` in the definition, and the
 tester must mask their bits in the unload. With more than one capture pulse the
 unknown values reach the logic that these registers feed, so the pattern generator
-must model all macro read outputs as unknown sources. Chain 7 ends on such a
-register, so its first unload bit after capture is unknown.
+must model all macro read outputs as unknown sources. No chain of layout run 35
+ends on such a register.
 
 8.4 MBIST
 ---------
@@ -780,16 +771,16 @@ sections 7 and 8.
 
 A ``trst_n`` or a 0 written to MBIST_START aborts a run in progress, and so does a
 ``rst_n``. A run took 5,150 core cycles in the testbench on the RTL and 5,154 in the
-MBIST simulation of the ECO netlist (section 8.5), both in the whole sign-off run
-of commit d7cef69 from a clean checkout. The count runs from the TAP write to the
+MBIST simulation of the final netlist (section 8.5), both in the whole sign-off run
+of commit 2ca8627 from a clean checkout. The count runs from the TAP write to the
 first register read that shows done, against a limit of 20,000.
 
 8.5 Netlist simulations
 -----------------------
 
 The simulations below ran in ``make checks`` of the whole sign-off run of commit
-d7cef69 from a clean checkout, after the sign-off command had ended. Each one runs
-the netlist written from the ECO database, with the scan chains stitched, on the
+2ca8627 from a clean checkout, after the sign-off command had ended. Each one runs
+the netlist written from the final database, with the scan chains stitched, on the
 kit's functional cell models without cell delays.
 
 .. list-table::
@@ -798,10 +789,11 @@ kit's functional cell models without cell delays.
 
    * - Simulation
      - Result
-   * - Scan shift and capture (``make scan-sim``)
+   * - Scan shift, capture and exit (``make scan-sim``)
      - pass, chains of 1,093 and 1,092 registers, 17,632 bits compared, ``rst_n``
        pulsed in mid-test, capture checked at 5,481 strobes with the first 40 ns
-       (5.6 core periods) after the capture edge and one unknown chain end
+       (5.6 core periods) after the capture edge and no unknown chain end, and scan
+       mode left through the TAP with the scan-mode register read back as 0
    * - MBIST and TAP (``make mbist-sim``)
      - pass, 38 checks, all macros pass, MBIST in 5,154 core cycles, status read
        over the TAP and the register port
@@ -810,7 +802,8 @@ The pass lines of the two logs are quoted below.
 
 .. code-block:: text
 
-   scan-sim: capture PASS, 8 chains, first strobe 40.00 ns (5.60 core periods) after capture, 5481 strobes checked, 3 chain ends changed by the capture edge, 1 unknown
+   scan-sim: capture PASS, 8 chains, first strobe 40.00 ns (5.60 core periods) after capture, 5481 strobes checked, 0 chain ends changed by the capture edge, 0 unknown
+   scan-sim: exit PASS, scan mode reads back 0 and scan_out is 0
    scan-sim: PASS, chains of 1093/1093/1093/1093/1092/1092/1092/1092 registers, 17632 bits compared, rst_n pulsed in mid-test
    mbist-sim: mbist_cycles 5154, from the MBIST_START update to the first read showing done
    mbist-sim: PASS, all macros pass, 38 checks, MBIST in 5154 cycles
@@ -830,8 +823,14 @@ The points below limit what the figures of these notes show.
   later must keep clear of the supply pins and of their paths to the die edge. DRC
   was signed off with the kit's main deck, and the kit's extra rule decks are not
   part of the sign-off run (run record "Extra rule decks of DRC"). They were not run
-  on the ECO layout.
+  on this layout.
 * The kit's main deck does not report its recommended space TM2.bR between two wide
   TopMetal2 lines, so the 5.0 um between the rails at the edge straps and pins rests
-  on the ECO script's own check (run record "Supply-pin ECO and release 1.1",
-  section 2).
+  on the power-grid script's own check (run record "Power recovery and release
+  1.2", section 5).
+* The weight port carries whatever the flip-flops power up with until the core
+  reset, which asserts through the two-flop synchronizer, reaches it: for the first
+  two ``clk`` edges with ``rst_n`` low, ``wgt_valid`` may be 1. The testbench, whose
+  consumer can be ready at power-up, takes such a weight from some random starts,
+  which sign-off lists as open (run record "Power recovery and release 1.2",
+  section 8). The chip's combiner must ignore ``wgt_*`` while ``rst_n`` is low.

@@ -937,9 +937,11 @@ stitched into eight chains, with one ``scan_en`` for all and ``scan_in[c]`` and
 ``scan_out[c]`` for chain c. The rules are the following.
 
 * The chains are cut from one placement order and differ in length by one register at
-  most. In run 26 the 8,740 registers outside the TAP form four chains of 1,093 and
+  most. In run 35 the 8,740 registers outside the TAP form four chains of 1,093 and
   four of 1,092.
-* A clock branch is the clock gate or clock pin that feeds a register. Each branch is
+* A clock branch is the clock pin, or the first clock gate below the trunk that feeds
+  a register, whether the RTL or the gating step placed it. A gate behind another
+  gate belongs to the upper gate's branch. Each branch is
   walked from register to nearest register after global placement, and the walk is
   shortened by 2-opt. Branches follow each other nearest first, so a chain changes
   branch as seldom as possible. The mean distance between neighbours in a chain is
@@ -1024,8 +1026,9 @@ and through the register port.
 9 Clock gating and clock tree
 =============================
 
-Every clock gate is the latch-based ``sg13g2_slgcp_1`` behind its wrapper, with its
-test enable driven by scan mode. The gates and their enables are listed below.
+Every clock gate is the latch-based ``sg13g2_slgcp_1``. The RTL's gates stand behind
+their wrapper, with the test enable driven by scan mode. The gates of the RTL and
+their enables are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -1051,6 +1054,63 @@ test enable driven by scan mode. The gates and their enables are listed below.
 The ingest datapath has no gate of its own, because despreads arrive at all times.
 I0 to I3 are clocked only on a despread write, a read or a slot clear, and the C-bank
 ports open for each net-response write.
+
+A gating step ahead of synthesis adds gates on register enables, under the rules
+below. The RTL is not changed.
+
+* Every enable shared by four register bits or more gets a gate, for registers
+  clocked from the ``clk`` trunk and for those behind the gates of the MAC lanes, the
+  solution datapath and the pulse builder datapath, where the new gate is a second
+  one in series. A group of more than 512 registers is split by the clock tree stage
+  as the RTL's gates are.
+* The TAP (the whole ``tck`` domain) gets no gate, since its instruction and data
+  registers must load only in their own states while scan mode is set. The register
+  port on ``axi_aclk`` gets none either, so that its tree stays balanced to the core
+  tree's.
+* The MAC array's own control registers, the pivot unit, the records' gated groups,
+  the SRAM read-data registers and the macro collars get no gate.
+* The test enable of every new gate is ``scan_en``, not scan mode. Shift opens every
+  new gate, capture runs on the functional enables, and with ``scan_en`` at 0 the
+  gated netlist equals the RTL.
+* An enable must meet the gate's setup check at the slow corner. The gating step
+  does not look at timing, so sign-off's timing, which checks each gate's enable pin,
+  decides. An enable that missed would keep its multiplexer.
+
+The netlist of release 1.2 has 58 such gates over 1,273 registers, listed below by
+unit. Two gates were left without a register once synthesis had removed the unread
+registers behind them, and the floorplan removes them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Unit
+     - Gates
+     - Registers
+   * - Ingest
+     - 16
+     - 235
+   * - Record intake
+     - 3
+     - 51
+   * - Pulse builder (behind its datapath gate)
+     - 11
+     - 349
+   * - MAC lanes (behind the lane gates, both lanes)
+     - 12
+     - 240
+   * - MAC solution datapath (behind the solve gate)
+     - 7
+     - 283
+   * - Weight buffer
+     - 2
+     - 55
+   * - Sequencer
+     - 3
+     - 48
+   * - MBIST controller
+     - 2
+     - 12
 
 The core tree has an insertion delay of at most 3.0 ns and a skew of at most 0.6 ns
 over all registers, lockup latches and the 18 macro clock ports, in all four modes at
@@ -1078,33 +1138,38 @@ cells and a trim buffer until its mean arrival lies within 0.05 ns of the core t
 
 The clock tree stage splits every clock gate of more than 512 registers by place into
 copies before the tree is built, since the gates of the solve datapath, the lanes and
-the pulse builder each drive more. The figures of the implemented layout (run 18) are
-listed below, at the slow corner with the 5% late derate and placement parasitics,
-over all registers, lockup latches and macro clock ports (Clock trees, section 4). The
-four modes give the same figures, since no case analysis cuts a clock path.
+the pulse builder each drive more. The tree drives each cluster of up to eight sinks
+with the kit's 2x buffer or inverter. A gate of the gating step adds a level on its
+branch: behind the lane, solution-stage and pulse-datapath gates it is a second gate
+in series, which the budget above allows only while the whole tree keeps within the
+skew limit. The figures of release 1.2 (layout run 35) are listed below, at the slow
+corner with the 5% late derate, over all registers, lockup latches and macro clock
+ports, from ``make clock-insertion`` on the hand-off DEF and SPEF, and the largest
+gate from the clock tree stage's report. The four modes give the same figures, since
+no case analysis cuts a clock path.
 
 .. list-table::
    :header-rows: 1
    :widths: 50 25 25
 
    * - Figure
-     - Run 18
+     - Run 35
      - Limit
    * - Core insertion delay
-     - 2.093 ns
+     - 1.928 ns
      - 3.0 ns
    * - Core skew
-     - 0.285 ns
+     - 0.343 ns
      - 0.6 ns
    * - ``axi_aclk`` mean arrival against ``clk``
-     - -0.022 ns
+     - 0.073 ns
      - within 0.30 ns
    * - Registers on the largest clock gate
-     - 392
+     - 430
      - 512
 
-The figures rest on placement parasitics. After routing, the tree is judged by the
-sign-off timing checks.
+After clock tree synthesis, with placement parasitics, the tree gave 1.968 ns and
+0.311 ns. Release 1.1 gave 2.106 ns and 0.460 ns.
 
 10 Floorplan
 ============
@@ -1116,8 +1181,9 @@ The outline is derived from the synthesized area. Every register is counted at t
 size of the scan register that replaces it, and the standard cells are grown by 10%
 for timing repair, the clock tree and hold buffers. The core then holds that area and
 the macros at 52% utilization, 1.4 times as wide as it is high, and the die adds a
-10 um margin on each side. The derivation below is that of the netlist of the
-frozen RTL (commit 67d2347), as the floorplan of run 26 reports it.
+10 um margin on each side. The derivation below is that of the gated netlist of
+release 1.2, whose clock gates replace the feedback multiplexers of their registers,
+as the floorplan reports it. The RTL is the one frozen at commit 67d2347.
 
 .. list-table::
    :header-rows: 1
@@ -1126,28 +1192,30 @@ frozen RTL (commit 67d2347), as the floorplan of run 26 reports it.
    * - Item
      - Area or size
    * - Standard cells of the netlist
-     - 978,129 um2
+     - 955,681 um2
    * - Scan registers in place of 8,790 registers
-     - 127,409 um2
+     - 127,469 um2
    * - Growth of 10%
-     - 110,554 um2
+     - 108,315 um2
    * - 14 macros
      - 924,676 um2
    * - Design area
-     - 2,140,767 um2
+     - 2,116,140 um2
    * - Core at 52%
-     - 4,116,860 um2
+     - 4,069,500 um2
    * - Core, width sqrt(1.4 x area) on the site grid, height on the row grid
-     - 2,400.96 x 1,716.12 um
+     - 2,387.04 x 1,704.78 um
    * - Die, with a 10 um margin
-     - 2,420.96 x 1,736.12 um
+     - 2,407.04 x 1,724.78 um
 
 The rows start on the site and row grid inside the margin, so the core holds
-4.110 mm2, and the netlist fills 46.3% of it as synthesized. Cell and macro area came
-to 2,148,550 um2 on the final database of run 26, which is 52.3% of the core, and the
-die is 1.394 times as wide as it is high (Runs). The outline is larger than the
-estimate of 2,150 x 1,541 um made before the RTL, because the design is twice the
-estimated cell count (section 1).
+4.060 mm2. Cell and macro area came to 52.1% of it on the final database, and the die
+is 1.396 times as wide as it is high. The die of 4,151,600 um2 is 1.2% smaller than
+that of releases 1.0 and 1.1 (2,420.96 x 1,736.12 um), whose netlist had 978,129 um2
+of standard cells. The floorplan of section 10.2 keeps its order, and its stacks and
+channels shrink with the core. The outline is larger than the estimate of
+2,150 x 1,541 um made before the RTL, because the design is twice the estimated cell
+count (section 1).
 
 10.2 Macro stacks and channels
 ------------------------------
@@ -1233,10 +1301,12 @@ The stack sizes follow from the macro sizes, with 60 um strips and channels and 
      - 2 x 118.78 + 60 = 297.6 um
 
 The core width is the ingest stack, the west channel and the covariance column,
-596.5 + 335.5 + 1,465.7 = 2,397.7 um. The core height holds the covariance column,
-the corridor and the weight stack, 1,291.0 + 60 + 297.6 = 1,648.6 um, and leaves a
-strip of about 61 um under the weight stack for control and the south pins. The lane
-band takes what remains of the core height. At the placement density of 62% over the
+596.5 + 335.5 + 1,465.7 = 2,397.7 um on the core of releases 1.0 and 1.1. The core
+height holds the covariance column, the corridor and the weight stack,
+1,291.0 + 60 + 297.6 = 1,648.6 um, and leaves a strip of about 61 um under the
+weight stack for control and the south pins. The smaller core of release 1.2
+(2,387.04 x 1,704.78 um) narrows the west channel by 13.9 um and the strip by
+11.3 um, and the stacks keep their sizes. The lane band takes what remains of the core height. At the placement density of 62% over the
 column width less two halos, the MAC array's 1,059,355 um2 of cells would need a band
 of 1,202 um. The band gets 1,017 um, which the array would fill to 73%, so its cells
 are not fenced into the band, and part of the array spreads west and south of the
@@ -1317,13 +1387,15 @@ of the 64 x 64 macro, which covers only 18.9 um of its height.
 Each rail has six pins on TopMetal2, three on each of the north and south edges. Every
 pin is a TopMetal2 rectangle 20 um along the edge that starts at the die edge and
 reaches across its edge strap, and the same rectangle is drawn as metal of its net.
-VSS has a pin at each end of its strap, where the VSS strap reaches 37.8 um beyond the
-VDD strap, and one in the middle of the edge. The middle pin is a finger from the VSS
+VSS has a pin at each end of its strap, where the VSS strap reaches beyond the VDD
+strap, and one in the middle of the edge. The middle pin is a finger from the VSS
 strap through a cut in the VDD strap to the die edge. VDD has a pin at each end of its
-strap and one at the west end of the cut. The pins were placed so by the supply-pin
-ECO of release 1.1, a change of TopMetal2 and TopVia2 only. Release 1.0 had 20 x 10 um
-pins on the straps, none at the die edge, and its VDD strap covered the middle VSS pin
-of each edge.
+strap and one at the west end of the cut. The power-grid script draws the straps, the
+cut, the finger and the pins (``flow/pdn.tcl``, ``flow/pdn_pins.tcl``), and stops if
+any two wide TopMetal2 shapes of the two rails lie closer than 5 um. Release 1.0 had
+20 x 10 um pins on the straps, none at the die edge, and its VDD strap covered the
+middle VSS pin of each edge. Release 1.1 drew the same pins as release 1.2 by a
+metal-only ECO, with the VDD straps narrowed to 9 um.
 
 The sizes come from the kit's TopMetal2 rules, listed below with what each sets.
 
@@ -1336,7 +1408,7 @@ The sizes come from the kit's TopMetal2 rules, listed below with what each sets.
      - Sets
    * - TM2.a
      - width at least 2.00 um
-     - no shape of the ECO is narrower than 9 um
+     - no shape of the edge is narrower than 10 um
    * - TM2.b
      - space at least 2.00 um
      - every space between the rails, which is at least 5 um
@@ -1345,33 +1417,22 @@ The sizes come from the kit's TopMetal2 rules, listed below with what each sets.
        for more than 50 um (recommended)
      - the space between the edge straps, and between each pin or finger and the
        other rail
-   * - TV2.a, TV2.b
-     - cut 0.90 um, space 1.06 um
-     - the cut rows under the narrowed VDD strap
-   * - TV2.c, TV2.d
-     - enclosure by TopMetal1 and TopMetal2 at least 0.50 um
-     - the number of cut rows that fit in the narrowed strap
+   * - TV2.a, TV2.b, TV2.c, TV2.d
+     - cut 0.90 um, space 1.06 um, enclosure 0.50 um
+     - five cut rows under each 10 um strap, 5 x 0.90 + 4 x 1.06 + 2 x 0.50 = 9.74 um
    * - DC current
      - 16 mA a micrometre of width on TopMetal2
      - the finger's width
 
-The gap between the edge straps was measured on the release 1.0 database as 4.0 um,
-over a parallel run of 2,270.2 um, with both straps 10 um wide, which is 1.0 um less
-than TM2.bR asks. The VDD strap gives up 1.0 um on its inner side and is 9 um wide,
-so the gap is 5.0 um. Its TopVia2 arrays of five cut rows need
-5 x 0.90 + 4 x 1.06 + 2 x 0.50 = 9.74 um and no longer fit, so they are replaced by
-arrays of four rows, 6.78 um high with 1.11 um of enclosure in the 9 um strap.
-
-The finger is as wide as a pin, 20 um, and carries up to 320 mA. At 1.25 times the
-sign-off power (64.44 mW at 1.20 V, section 11.3) a rail carries 67.1 mA, so one pin
-of six carries 11.2 mA, and the finger could carry the whole rail. The cut leaves
-5.0 um between the finger and each half of the VDD strap, so it is 30 um long. The
-parallel run there is the 9 um of the strap's width, where TM2.b alone would ask
-2 um, and the recommended space is kept anyway. Both halves of each VDD strap stay
-joined to VDD through the TopMetal1 straps under them, and the TopVia2 cuts inside
-the cut are removed. The middle VDD pin ends at the cut, 5.0 um from the finger. An
-end VSS pin lies 17.8 um from the end of the VDD strap. The pins are listed below, in
-um from the south-west corner of the 2,420.96 x 1,736.12 um die.
+Both edge straps are 10 um wide with 5.0 um between them, so the pair's pitch is
+30 um, and their TopVia2 arrays keep five cut rows. The finger is as wide as a pin,
+20 um, and carries up to 320 mA, far more than one rail draws at 1.25 times the
+sign-off power (section 11.3). The cut leaves 5.0 um between the finger and each half
+of the VDD strap, so it is 30 um long, and the TopVia2 array inside it is removed.
+Both halves of each VDD strap stay joined to VDD through the TopMetal1 straps under
+them, each with 15 TopVia2 arrays. The middle VDD pin ends at the cut, 5.0 um from
+the finger. The pins of release 1.2 are listed below, in um from the south-west
+corner of the 2,407.04 x 1,724.78 um die.
 
 .. list-table::
    :header-rows: 1
@@ -1385,37 +1446,37 @@ um from the south-west corner of the 2,420.96 x 1,736.12 um die.
    * - VDD
      - west
      - 84.58 to 104.58
-     - 0 to 17.34
-     - 1,707.68 to 1,736.12
+     - 0 to 18.34
+     - 1,694.34 to 1,724.78
    * - VDD
      - middle
      - 1,184.68 to 1,204.68
-     - 0 to 17.34
-     - 1,707.68 to 1,736.12
+     - 0 to 18.34
+     - 1,694.34 to 1,724.78
    * - VDD
      - east
      - 2,334.78 to 2,354.78
-     - 0 to 17.34
-     - 1,707.68 to 1,736.12
+     - 0 to 18.34
+     - 1,694.34 to 1,724.78
    * - VSS
      - west
      - 46.78 to 66.78
-     - 0 to 32.34
-     - 1,692.68 to 1,736.12
+     - 0 to 33.34
+     - 1,679.34 to 1,724.78
    * - VSS
      - middle (finger)
      - 1,209.68 to 1,229.68
-     - 0 to 32.34
-     - 1,692.68 to 1,736.12
+     - 0 to 33.34
+     - 1,679.34 to 1,724.78
    * - VSS
      - east
      - 2,372.58 to 2,392.58
-     - 0 to 32.34
-     - 1,692.68 to 1,736.12
+     - 0 to 33.34
+     - 1,679.34 to 1,724.78
 
 The cut in each VDD strap runs from x = 1,204.68 to 1,234.68 um. The edge straps lie
-at y = 8.34 to 17.34 um (VDD) and 22.34 to 32.34 um (VSS) on the south edge, and at
-1,692.68 to 1,702.68 um (VSS) and 1,707.68 to 1,716.68 um (VDD) on the north edge.
+at y = 8.34 to 18.34 um (VDD) and 23.34 to 33.34 um (VSS) on the south edge, and at
+1,679.34 to 1,689.34 um (VSS) and 1,694.34 to 1,704.34 um (VDD) on the north edge.
 The abstract leaves every pin open on TopMetal2 from the die edge, so the chip can
 feed all twelve.
 
@@ -1435,8 +1496,44 @@ activity in place of the workload's, gave 25.2 mV on VDD and 18.4 mV on VSS (2.1
 decides.
 
 The sign-off check feeds each rail only at its six pins. With the pins of section
-11.2, release 1.1 drops 0.71% on VDD and 0.56% on VSS at the workload's power, so
-the chip's grid has 1.12% and 1.30% of the supply left at 1.25 times that power.
+11.2, release 1.2 drops 0.57% on VDD and 0.48% on VSS at the workload's power, so
+the chip's grid has 1.29% and 1.41% of the supply left at 1.25 times that power.
+
+11.4 Power
+----------
+
+The workload power of the block at the typical corner is listed below by class,
+before and after the clock gating of section 9, as sign-off measures it on the
+locked workload of two back-to-back updates. The limit is 58.0 mW, a tenth below
+release 1.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Class
+     - Release 1.1
+     - Release 1.2
+   * - Clock network
+     - 15.30 mW
+     - 11.23 mW
+   * - Registers and latches
+     - 33.22 mW
+     - 27.68 mW
+   * - Combinational cells
+     - 9.78 mW
+     - 9.57 mW
+   * - SRAM macros
+     - 6.15 mW
+     - 6.14 mW
+   * - Total
+     - 64.44 mW
+     - 54.62 mW
+
+Registers and latches draw 5.54 mW less and the clock network 4.07 mW less.
+Layout runs 33 and 34, which differ only in the clock tree's 2x leaf drivers
+(section 9), drew 57.26 and 54.50 mW. The MBIST run draws 38.28 mW, less than the
+workload.
 
 12 Verification data
 ====================

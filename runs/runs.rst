@@ -20,7 +20,12 @@ final report, before sign-off, and their overflow is the one gcell edge that
 global routing leaves one track over its adjusted capacity with free tracks
 beside it. Run 28 is the supply-pin ECO of run 26, which changes no cell and no
 signal wire, so it keeps the figures of run 26 (record "Supply-pin ECO and release
-1.1").
+1.1"). Runs 29 to 35 give the figures of the ECO stage's own report. From run 31 on
+that report extracts as sign-off does; before, it read a sixth of the resistance.
+Their slack is that of the flow's constraints, which from run 33 on also time the
+reset bypass of scan mode, and in runs 33 and 34 the chain ends into ``scan_out``
+at one core period, which no mode of sign-off asks (record "Power recovery and
+release 1.2", section 3). The sign-off figures of run 35 are in that record.
 
 === ===================================== ========= ======== ========= ======= ========== ===== ==========
 Run Design and settings                   Stage     WNS (ns) TNS (ns)  Hold    Overflow   DRC   Area (um2)
@@ -68,4 +73,18 @@ Run Design and settings                   Stage     WNS (ns) TNS (ns)  Hold    O
     die edge, VDD straps cut; not kept
 28  supply-pin ECO of 26 (TopMetal2 and   ECO       +0.424   0.00      +0.013  1          0     2 148 550
     TopVia2 only), release 1.1
+29  9a1240b, gating by synthesis (17      GDS       +0.380   n/a       +0.052  n/a        0     n/a
+    bits), supply pins by the grid script
+30  as 29, gating step ahead of           GDS       +0.363   n/a       +0.028  n/a        0     n/a
+    synthesis over the whole design
+31  afdbce1, as 30, fitted parasitics,    GDS       +0.117   n/a       +0.067  n/a        0     n/a
+    recovery stage; die over its limit
+32  as 31, MAC array kept as RTL, lanes   GDS       +0.098   n/a       +0.060  n/a        0     n/a
+    and solution stage gated
+33  as 32, pulse datapath gated, scan     GDS       -14.374  n/a       +0.048  n/a        0     n/a
+    mode free without its false path
+34  as 33, clusters on 2x cells           GDS       -14.322  n/a       +0.059  n/a        0     n/a
+35  90078d9, as 34 with the false path,   GDS       -0.013   n/a       +0.058  1          0     2 113 583
+    scan_out multicycle, register port
+    plain, release 1.2
 === ===================================== ========= ======== ========= ======= ========== ===== ==========
