@@ -216,19 +216,18 @@ its commit.
 After clock tree synthesis, with placement parasitics, ``clk`` reaches its latest
 sink at 1.968 ns and its earliest at 1.657 ns, a skew of 0.311 ns, in each mode;
 routed and extracted as sign-off extracts, 1.931 ns and 0.340 ns. The second gates
-behind the lane, solution-stage and pulse-datapath gates therefore leave well over
-0.2 ns of the 0.6 ns skew limit, and they stay. On the hand-off parasitics
+behind the lane, solution-stage and pulse-datapath gates therefore leave 0.26 ns of
+the 0.6 ns skew limit, and they stay. On the hand-off parasitics
 ``make clock-insertion`` gives 1.928 ns and 0.343 ns in each of the four modes, over
 8,629 registers, 143 lockup latches and 18 macro clock pins: the latest sink is a lane
 register behind its lane gate and a gate of the gating step, the earliest a weight
-bank's macro clock pin at 1.585 ns. Macro-input hold is met at the fast corner with
-+0.058 ns (an SRAM BIST read enable from its collar) and +0.061 ns for functional
-paths.
+bank's macro clock pin at 1.585 ns. Hold at the fast corner is met with +0.058 ns in
+the mbist mode, at an SRAM's BIST read-enable pin, and +0.061 ns in the other modes.
 
 The stitching and the chain check use one definition of a top-level branch, the
 clock port or the first gate below the trunk. The eight chains hold 1,093 or 1,092
-registers each, with 144 lockup latches at the 145 branches, and scan nets are 6.88%
-of the routed signal wirelength (``scripts/scan_wirelength.py``). The scan
+registers each, with 144 lockup latches between 145 clock branches, and scan nets
+are 6.88% of the routed signal wirelength (``scripts/scan_wirelength.py``). The scan
 simulation of the final netlist now also leaves scan mode through the TAP, reads the
 scan-mode register back and checks ``scan_out``. On a copy of the netlist whose
 scan-mode register had its data input tied to 1 it failed with "exit FAIL, scan mode
@@ -251,7 +250,52 @@ constraints still hid the scan bypass, it had resized 3,822. The ECO after it ad
 8 Sign-off of release 1.2
 =========================
 
-RELEASE_SIGNOFF
+``make signoff SIGNOFF_FLAGS=--release`` ran at commit 2ca8627 in a clean clone into an
+empty build folder: the gating step, synthesis, the layout with the recovery stage,
+the hand-off views, the sign-off command and the project's own checks. The layout
+came out byte for byte as that of the development build, whose whole sign-off run
+recorded the figures in ``runs/signoff.csv``. The verdict line was::
+
+    VERDICT_LINE
+
+and its figures::
+
+    figures: bench_update_cycles=15169 bench_mbist_cycles=5150 synth_cells=64452
+    die_area_um2=4.1516e+06 core_area_um2=4.0595e+06 cell_area_um2=1.1889e+06
+    wire_length_um=4.6554e+06 power_mw=54.623 period_ns=7.14 setup_slack_ns=0.045376
+    hold_slack_ns=0.05817 timed_endpoints=99488 exceptions=17 excepted_endpoints=16996
+    max_delays_ns=7.14 multicycles=9
+
+The four goals pass: workload power 54.62 mW against 58.0, die area 4,151,614 um2
+against 4,204,000, update time 15,169 cycles against 17,000 and MBIST 5,150 cycles
+against 20,000. Every check passed but ``gatesim``, whose twelve runs of the
+synthesized netlist from the second random start fail alike::
+
+    fail synth/test=workload: fails from seed2: BENCH FAIL: 1 errors in test workload,
+      after: [11000] ERROR: unexpected weight d914cda6 exponent -23 index 10 carrier 0
+
+The error comes at 11 ns, in the first clock cycles after power-up. A waveform of the
+RTL bench from Verilator seed 24 shows the cause. ``wgt_valid`` powers up at 1, and at
+the first ``clk`` edge (3.57 ns) the testbench drives ``wgt_ready`` to 1, because its
+consumer mode, declared without a start value, powers up at a value other than
+stopped. The core reset asserts through the two-flop synchronizer and clears
+``wgt_valid`` only at 10.71 ns, so the bench takes a weight of powered-up register
+values and reports it once its checks arm. The RTL bench does the same from seed 9 of
+16 tried, and release 1.1's synthesized netlist from seed 11 of 16; release 1.1's
+sign-off starts did not hit it. The final netlist passes from all four starts. The
+testbench is locked and the RTL frozen, so the twelve runs stay listed in
+``signoff/pending`` and release 1.2 is not signed off. The chip's combiner must ignore
+``wgt_*`` while ``rst_n`` is low (integration notes, section 9).
+
+The project's own checks then passed on the layout: scan shift, capture and exit
+(17,632 bits, 5,481 capture strobes), MBIST and TAP (5,154 cycles), reset, pivot loop
+(9 cycles), floorplan, scan wirelength (6.88%), reachability (12 of 12 pins), clock
+insertion (1.928 ns, 0.343 ns, all modes), MBIST power (38.28 mW, 0.36% and 0.30%
+drop) and the read-back of the hand-off views (0 misses, 268 LEF pins labelled in the
+GDS).
+
+The kit's extra DRC rule decks ran from 07:49 of the session on a copy of the final
+layout (``make drc-extra``), beside the release run. EXTRA_DECKS
 
 9 Before and after
 ==================
