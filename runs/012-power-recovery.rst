@@ -252,13 +252,14 @@ constraints still hid the scan bypass, it had resized 3,822. The ECO after it ad
 
 ``make signoff SIGNOFF_FLAGS=--release`` ran at commit 2ca8627 in a clean clone into an
 empty build folder: the gating step, synthesis, the layout with the recovery stage,
-the hand-off views, the sign-off command and the project's own checks. The layout
-came out byte for byte as that of the development build, whose whole sign-off run
-recorded the figures in ``runs/signoff.csv``. The verdict line was::
+the hand-off views, the sign-off command and the project's own checks. Its DEF came
+out byte for byte as that of the development build, whose whole sign-off run
+recorded the figures in ``runs/signoff.csv``, and the record check passed. The verdict line was::
 
-    VERDICT_LINE
+    SIGNOFF FAIL grk (not signed off): 29 passed; failed: gatesim; not applicable:
+      frozen, rebuilt, levels, faults
 
-and its figures::
+A release run allows no open item, so the listed runs fail it. Its figures were::
 
     figures: bench_update_cycles=15169 bench_mbist_cycles=5150 synth_cells=64452
     die_area_um2=4.1516e+06 core_area_um2=4.0595e+06 cell_area_um2=1.1889e+06
