@@ -251,8 +251,9 @@ constraints still hid the scan bypass, it had resized 3,822. The ECO after it ad
 =========================
 
 ``make signoff SIGNOFF_FLAGS=--release`` ran at commit 2ca8627 in a clean clone into an
-empty build folder: the gating step, synthesis, the layout with the recovery stage,
-the hand-off views, the sign-off command and the project's own checks. Its DEF came
+empty build folder in 83 minutes: the gating step, synthesis, the layout with the
+recovery stage, the hand-off views, the sign-off command and the project's own
+checks, after which make ended with exit 2 for the sign-off verdict. Its DEF came
 out byte for byte as that of the development build, whose whole sign-off run
 recorded the figures in ``runs/signoff.csv``, and the record check passed. The verdict line was::
 
@@ -296,7 +297,27 @@ drop) and the read-back of the hand-off views (0 misses, 268 LEF pins labelled i
 GDS).
 
 The kit's extra DRC rule decks ran from 07:49 of the session on a copy of the final
-layout (``make drc-extra``), beside the release run. EXTRA_DECKS
+layout (``make drc-extra``), beside the release run. The decks that had ended when this record
+was written, at 09:21, found no marker. The table below gives each deck's state then.
+
+========== ==================================== ========= ============ =======
+Deck       Rules                                Started   Ended        Markers
+========== ==================================== ========= ============ =======
+back       main deck, back-end rules            08:49     09:05        0
+front      main deck, front-end rules           09:08     running      none yet
+wells      main deck, well rules                09:05     running      none yet
+extra 0    179 rules (seal ring, implants,      08:13     running      none yet
+           pads, devices and others)
+extra 1    LU.a                                 08:14     08:49        0
+extra 2    LU.d                                 08:14     08:50        0
+extra 3    LU.d1                                queued    not started  none
+extra 4    LU.c, LU.c1 (latch-up)               08:13     running      none yet
+extra 5    88 rules (slits and metal fill)      08:50     09:08        0
+========== ==================================== ========= ============ =======
+
+The latch-up deck was not started at the beginning of a session, so neither it nor
+deck 0, which took 4.44 hours on release 1.0, can end before the session stops, and
+the whole-run DRC of sign-off on the main deck stands for the main rules.
 
 9 Before and after
 ==================
@@ -361,9 +382,9 @@ The points below were not checked, or rest on less than a full check.
 * The power breakdown's enable search reaches three nets and six levels of logic;
   140 of release 1.1's enable flops found no hold condition there and count as
   registers without an enable.
-* The kit's extra DRC rule decks were not run on this layout. The latch-up deck was
-  not started at the beginning of a session, so none of the extra decks has a result
-  for release 1.2. Density is not checked, since no fill is drawn.
+* Of the kit's extra DRC rule decks, 1, 2 and 5 ended with no marker; 0, 3 and 4,
+  the latch-up deck among them, have no result for release 1.2 (section 8). Density
+  is not checked, since no fill is drawn.
 * ``scripts/worst_paths.py`` stops on this run, because the worst shift-mode setup
   path, from ``rst_n`` to the reset delay register of an SRAM port, is not among the
   paths in sign-off's setup report. The worst paths of the README come from
