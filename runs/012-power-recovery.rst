@@ -349,7 +349,8 @@ Die                                             2,420.96 x       2,407.04 x
 Die area                                        4,203,070 um2    4,151,614 um2
 Utilization, final database                     52.3%            52.1%
 Setup slack, func, capture and mbist (slow)     +0.322 ns        +0.045 ns
-Setup slack, shift (slow)                       +1.172 ns        +1.180 ns
+Setup slack, shift (slow)                       +1.172 ns        +2.363 ns
+Recovery slack, shift and capture (slow)        +1.223 ns        +1.180 ns
 Hold slack, func, shift and capture (fast)      +0.018 ns        +0.061 ns
 Hold slack, mbist (fast)                        +0.058 ns        +0.058 ns
 Insertion delay of ``clk``, each mode           2.106 ns         1.928 ns

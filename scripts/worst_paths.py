@@ -156,7 +156,7 @@ def find_path(report_dir, item, group):
                 raise ReportError(f"no slack line in the path to {item['end']} in {path}")
             found["slack"] = float(slack.group(1))
             return found
-    raise ReportError(f"the path {item['start']} to {item['end']} is not in {path}")
+    return None
 
 
 # ============================================================================
@@ -172,8 +172,11 @@ def write(found, paths, out):
         for group in CHECKS:
             item = found[(mode, group)]
             path = paths[(mode, group)]
-            parts = ", ".join(f"{name} {value:.3f}" for name, value in path["parts"].items())
-            parts += f" ({path['logic_cells']} logic cells, {path['buffer_cells']} buffers)"
+            if path is None:
+                parts = "not among the paths of sign-off's report"
+            else:
+                parts = ", ".join(f"{name} {value:.3f}" for name, value in path["parts"].items())
+                parts += f" ({path['logic_cells']} logic cells, {path['buffer_cells']} buffers)"
             out.write(f"   * - {mode}\n     - {group}\n     - {item['corner']}\n"
                       f"     - {item['slack']:+.3f}\n"
                       f"     - ``{item['start']}`` to ``{item['end']}``\n"
@@ -192,7 +195,10 @@ def main():
         for (mode, group), item in found.items():
             item["mode"] = mode
             path = find_path(report_dir, item, group)
-            if abs(path["slack"] - item["slack"]) > 0.0005:
+            if path is None:
+                print(f"worst_paths: {mode} {group}: the path {item['start']} to {item['end']} is not in "
+                      f"sign-off's {item['corner']} report, so its row has no delay split", file=sys.stderr)
+            elif abs(path["slack"] - item["slack"]) > 0.0005:
                 raise ReportError(f"{mode} {group}: report slack {path['slack']} against item {item['slack']}")
             paths[(mode, group)] = path
     except (OSError, ValueError, ReportError, StopIteration) as error:
