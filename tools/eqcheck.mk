@@ -1,14 +1,15 @@
 # ----------------------------------------------------------------------------
 # eqcheck.mk
-# Placed netlist against the synthesized one with eqcheck
+# Equivalence proofs from RTL to placed netlist with eqcheck
 # ----------------------------------------------------------------------------
 
-EQCHECK         ?= eqcheck
-EQ_THREADS      ?= 4
-EQ_BUDGET       ?= 900
-EQ_SYNTH_ODB    ?= $(ORFS_RESULTS)/1_synth.odb
-EQ_STITCHED_ODB ?= $(ORFS_RESULTS)/3_3_place_gp.odb
-EQ_PLACED_ODB   ?= $(ORFS_RESULTS)/3_place.odb
+EQCHECK          ?= eqcheck
+EQ_THREADS       ?= 4
+EQ_BUDGET        ?= 900
+EQ_GATING_BUDGET ?= 300
+EQ_SYNTH_ODB     ?= $(ORFS_RESULTS)/1_synth.odb
+EQ_STITCHED_ODB  ?= $(ORFS_RESULTS)/3_3_place_gp.odb
+EQ_PLACED_ODB    ?= $(ORFS_RESULTS)/3_place.odb
 
 # eqcheck refuses a path through a link and inputs in its own folder, so each
 # proof runs in a real folder with its inputs in in/.
@@ -22,36 +23,42 @@ define eq_netlist
 	  $(CURDIR)/tools/eqcheck_netlist.tcl > $(2).log 2>&1
 endef
 
-# Runs the proof in folder $(1)
-define eq_prove
-	@cd $(1) && $(EQCHECK) --config job.yaml > run.log 2>&1; status=$$?; \
+# Runs the proof in folder $(1), named $(2) in the messages
+define eq_run
+	cd $(1) && $(EQCHECK) --config job.yaml > run.log 2>&1; status=$$?; \
 	grep -E "Verdict|diagnosis" run.log | cut -c1-600; \
-	echo "eqcheck: $(notdir $(1)) exit $$status after $$(( $$(date +%s) - $$(cat $(EQ_DIR)/start) )) s"; \
+	echo "eqcheck: $(2) exit $$status after $$(( $$(date +%s) - $$(cat $(EQ_DIR)/start) )) s"; \
 	exit $$status
 endef
 
-.PHONY: equivalence
+# The same as a recipe line of its own, named by its folder
+define eq_prove
+	@$(call eq_run,$(1),$(notdir $(1)))
+endef
+
+.PHONY: equivalence equivalence-gating
 
 # ============================================================================
 # Equivalence
 # ============================================================================
 
-# The proof runs in two steps. The synthesized netlist, as the floorplan read
-# it, is proved against the netlist as stitched after global placement, with
-# registers free, since the stitch adds lockup latches. That netlist is then
-# proved against the placed one register by register, since repair changes
-# only logic between registers. Proved in one step, the repaired logic left
-# the search without an answer after 20 minutes. The RTL against the
-# synthesized netlist rests on sign-off's RTL check: with the gated RTL that
-# synthesis reads as reference and its stages as hints, the search left 277
-# points open after 15 minutes, and against the RTL itself, with clock gates
-# standing for enables, 249.
-equivalence:
+# The RTL is proved against the gated text that synthesis reads, part by
+# part. The gated text against the synthesized netlist rests on sign-off's
+# RTL check: proved as one design, with the gated text as reference and the
+# stages of synthesis as hints, the search left 277 points open after 15
+# minutes, and from the RTL itself, with clock gates standing for enables,
+# 249. The synthesized netlist, as the floorplan read it, is proved against
+# the netlist as stitched after global placement, with registers free, since
+# the stitch adds lockup latches. That netlist is then proved against the
+# placed one register by register, since repair changes only logic between
+# registers. Proved in one step, the repaired logic left the search without
+# an answer after 20 minutes.
+equivalence: equivalence-gating
 	@test -f $(EQ_SYNTH_ODB) || { echo "eqcheck: $(EQ_SYNTH_ODB) is missing, run make place first"; exit 1; }
 	@test -f $(EQ_STITCHED_ODB) || { echo "eqcheck: $(EQ_STITCHED_ODB) is missing, run make place first"; exit 1; }
 	@test -f $(EQ_PLACED_ODB) || { echo "eqcheck: $(EQ_PLACED_ODB) is missing, run make place first"; exit 1; }
 	@test $(EQ_STITCHED_ODB) -nt $(NETLIST) || { echo "eqcheck: $(EQ_STITCHED_ODB) is older than $(NETLIST)"; exit 1; }
-	rm -rf $(EQ_DIR)
+	rm -rf $(EQ_DIR)/synth $(EQ_DIR)/layout $(EQ_DIR)/rebuild
 	mkdir -p $(EQ_DIR)/synth/in $(EQ_DIR)/layout/in $(EQ_DIR)/rebuild
 	date +%s > $(EQ_DIR)/start
 
@@ -103,3 +110,83 @@ equivalence:
 	  "budget_wall_s: $(EQ_BUDGET)" \
 	  > $(EQ_DIR)/layout/job.yaml
 	$(call eq_prove,$(EQ_DIR)/layout)
+
+# ----------------------------------------------------------------------------
+# Gating step
+# ----------------------------------------------------------------------------
+
+# Each part of the gated text is proved against its module of the RTL: the
+# top with the MAC array as a box on both sides, and the lane and solution
+# stage that the array holds. The new gates are read as the kit's latch-based
+# cells, not as enables.
+EQ_GATING     := $(EQ_DIR)/gating
+EQ_GATING_ALL := top lane finish
+
+EQ_GATING_MODULE_top    := grk_top
+EQ_GATING_MODULE_lane   := grk_mac_lane
+EQ_GATING_MODULE_finish := grk_mac_finish
+
+EQ_GATING_TEXT_top    := $(SYNTH_DIR)/gated_top.v
+EQ_GATING_TEXT_lane   := $(SYNTH_DIR)/gated_grk_mac_lane.v
+EQ_GATING_TEXT_finish := $(SYNTH_DIR)/gated_grk_mac_finish.v
+
+EQ_GATING_BOXES_top := --blackbox grk_mac_array
+
+EQ_GATING_CLOCKS_top    := ['clk', 'axi_aclk', 'tck']
+EQ_GATING_CLOCKS_lane   := ['clk']
+EQ_GATING_CLOCKS_finish := ['clk']
+
+EQ_GATING_RULE_top    := off
+EQ_GATING_RULE_lane   := on
+EQ_GATING_RULE_finish := on
+
+# The reference is the RTL module with slang's names for array bits, which
+# are those of the gated text. eqcheck reads neither behavioural text nor x
+# in a candidate, so Yosys lowers the text to gate cells with its x constants
+# tied to 0 (tied to 1, they prove as well). wreduce strips the sign
+# extension that slang gives the operands of a product. Without it, 13 upper
+# bits of one product of the pulse builder were still undecided after 10
+# minutes.
+define eq_gating_inputs
+	mkdir -p $(EQ_GATING)/$(1)/in
+	$(GATESYN) ref --top $(EQ_GATING_MODULE_$(1)) $(foreach lib,$(SLOW_LIBS),--lib $(lib)) --names slang \
+	  $(EQ_GATING_BOXES_$(1)) -o $(EQ_GATING)/$(1)/in/ref.v -f $(abspath $(RTL_LIST)) > $(EQ_GATING)/$(1)/ref.log 2>&1
+	$(YOSYS) -q -l $(EQ_GATING)/$(1)/lower.log -p "$(foreach lib,$(SLOW_LIBS),read_liberty -lib $(lib);) \
+	  read_verilog $(EQ_GATING)/$(1)/in/ref.v.boxes $(EQ_GATING_TEXT_$(1)); \
+	  hierarchy -check -top $(EQ_GATING_MODULE_$(1)); proc; memory_collect; memory_map; \
+	  opt_expr -mux_undef; wreduce; techmap; setundef -zero; opt_clean; \
+	  write_verilog -noattr -noexpr $(EQ_GATING)/$(1)/in/gated.v" > /dev/null 2>&1
+	printf '%s\n' \
+	  "input_paths:" \
+	  "  - ['in/ref.v', 'in/ref.v.boxes']" \
+	  "  - ['in/gated.v', 'in/ref.v.boxes']" \
+	  "verilog_design1_top: '$(EQ_GATING_MODULE_$(1))'" \
+	  "verilog_design2_top: '$(EQ_GATING_MODULE_$(1))'" \
+	  "liberty_files: $(EQ_LIBERTY)" \
+	  "mode: replace" \
+	  "coarse_cells: true" \
+	  "fine_cells: both" \
+	  "clock: $(EQ_GATING_CLOCKS_$(1))" \
+	  "control_rule: $(EQ_GATING_RULE_$(1))" \
+	  "report_json: 'report.json'" \
+	  "log_file: 'eqcheck.log'" \
+	  "threads: $(EQ_THREADS)" \
+	  "budget_wall_s: $(EQ_GATING_BUDGET)" \
+	  > $(EQ_GATING)/$(1)/job.yaml
+
+endef
+
+# The parts must make up the gated text that synthesis read. Their proofs run
+# side by side.
+equivalence-gating:
+	rm -rf $(EQ_GATING)
+	mkdir -p $(EQ_GATING)
+	date +%s > $(EQ_DIR)/start
+	@cat $(foreach part,$(EQ_GATING_ALL),$(EQ_GATING_TEXT_$(part))) | cmp -s - $(GATED_RTL) || \
+	  { echo "eqcheck: $(GATED_RTL) is not made of the gated parts"; exit 1; }
+	$(foreach part,$(EQ_GATING_ALL),$(call eq_gating_inputs,$(part)))
+	@for part in $(EQ_GATING_ALL); do \
+	  ( $(call eq_run,$(EQ_GATING)/$$part,gating $$part) ) > $(EQ_GATING)/$$part.out 2>&1 & \
+	done; \
+	status=0; for job in $$(jobs -p); do wait $$job || status=1; done; \
+	cat $(foreach part,$(EQ_GATING_ALL),$(EQ_GATING)/$(part).out); exit $$status
