@@ -3,17 +3,19 @@
 # Equivalence proofs from RTL to placed netlist with eqcheck
 # ----------------------------------------------------------------------------
 
-EQCHECK          ?= eqcheck
-EQ_THREADS       ?= 4
-EQ_BUDGET        ?= 900
-EQ_GATING_BUDGET ?= 300
-EQ_SYNTH_ODB     ?= $(ORFS_RESULTS)/1_synth.odb
-EQ_STITCHED_ODB  ?= $(ORFS_RESULTS)/3_3_place_gp.odb
-EQ_PLACED_ODB    ?= $(ORFS_RESULTS)/3_place.odb
+EQCHECK             ?= eqcheck
+EQ_THREADS          ?= 4
+EQ_BUDGET           ?= 900
+EQ_GATING_BUDGET    ?= 300
+EQ_SYNTHESIS_BUDGET ?= 600
+EQ_SYNTH_ODB        ?= $(ORFS_RESULTS)/1_synth.odb
+EQ_STITCHED_ODB     ?= $(ORFS_RESULTS)/3_3_place_gp.odb
+EQ_PLACED_ODB       ?= $(ORFS_RESULTS)/3_place.odb
 
 # eqcheck refuses a path through a link and inputs in its own folder, so each
 # proof runs in a real folder with its inputs in in/.
-EQ_DIR := $(shell readlink -f build)/dft/eqcheck
+EQ_DIR       := $(shell readlink -f build)/dft/eqcheck
+EQ_SYNTHESIS := $(EQ_DIR)/synthesis
 
 EQ_LIBERTY   = [$(shell printf "'%s', " $(SLOW_LIBS) | sed 's/, $$//')]
 
@@ -31,11 +33,6 @@ define eq_run
 	exit $$status
 endef
 
-# The same as a recipe line of its own, named by its folder
-define eq_prove
-	@$(call eq_run,$(1),$(notdir $(1)))
-endef
-
 .PHONY: equivalence equivalence-gating
 
 # ============================================================================
@@ -43,39 +40,64 @@ endef
 # ============================================================================
 
 # The RTL is proved against the gated text that synthesis reads, part by
-# part. The gated text against the synthesized netlist rests on sign-off's
-# RTL check: proved as one design, with the gated text as reference and the
-# stages of synthesis as hints, the search left 277 points open after 15
-# minutes, and from the RTL itself, with clock gates standing for enables,
-# 249. The synthesized netlist, as the floorplan read it, is proved against
-# the netlist as stitched after global placement, with registers free, since
-# the stitch adds lockup latches. That netlist is then proved against the
-# placed one register by register, since repair changes only logic between
-# registers. Proved in one step, the repaired logic left the search without
-# an answer after 20 minutes.
+# part. The gated text is proved against the synthesized netlist as the
+# floorplan read it, with the stages of synthesis as hints, while that netlist
+# is proved against the netlist as stitched after global placement, with
+# registers free, since the stitch adds lockup latches. That netlist is then
+# proved against the placed one register by register, since repair changes
+# only logic between registers. Proved in one step, the repaired logic left
+# the search without an answer after 20 minutes.
 equivalence: equivalence-gating
 	@test -f $(EQ_SYNTH_ODB) || { echo "eqcheck: $(EQ_SYNTH_ODB) is missing, run make place first"; exit 1; }
 	@test -f $(EQ_STITCHED_ODB) || { echo "eqcheck: $(EQ_STITCHED_ODB) is missing, run make place first"; exit 1; }
 	@test -f $(EQ_PLACED_ODB) || { echo "eqcheck: $(EQ_PLACED_ODB) is missing, run make place first"; exit 1; }
 	@test $(EQ_STITCHED_ODB) -nt $(NETLIST) || { echo "eqcheck: $(EQ_STITCHED_ODB) is older than $(NETLIST)"; exit 1; }
-	rm -rf $(EQ_DIR)/synth $(EQ_DIR)/layout $(EQ_DIR)/rebuild
-	mkdir -p $(EQ_DIR)/synth/in $(EQ_DIR)/layout/in $(EQ_DIR)/rebuild
+	rm -rf $(EQ_SYNTHESIS) $(EQ_DIR)/synth $(EQ_DIR)/layout $(EQ_DIR)/rebuild
+	mkdir -p $(EQ_SYNTHESIS)/in $(EQ_DIR)/synth/in $(EQ_DIR)/layout/in $(EQ_DIR)/rebuild
 	date +%s > $(EQ_DIR)/start
 
-# Synthesis of the gated RTL again. It must give the flow's netlist byte for
-# byte, which shows that neither the RTL nor the gating step has changed since.
+# Synthesis of the gated RTL again, with its stages kept. It must give the
+# flow's netlist byte for byte, which shows that neither the RTL nor the gating
+# step has changed since.
 	cp $(SYNTH_DIR)/rtl_findings.txt $(EQ_DIR)/rebuild/
 	cd $(EQ_DIR)/rebuild && PLATFORM_DIR=$(KIT_DIR) SRAM_DIR=$(SRAM_DIR) GRK_MACROS="$(MACROS)" \
-	  $(GATESYN) $(CURDIR)/tools/synth.tcl grk_top $(GATED_LIST) $(abspath $(FLOW_SDC)) $(EQ_DIR)/rebuild \
-	  $(EQ_THREADS) > synth.log 2>&1
+	  EQ_STAGES=$(EQ_SYNTHESIS)/in/stages $(GATESYN) $(CURDIR)/tools/eqcheck_stages.tcl $(CURDIR)/tools/synth.tcl \
+	  grk_top $(GATED_LIST) $(abspath $(FLOW_SDC)) $(EQ_DIR)/rebuild $(EQ_THREADS) > synth.log 2>&1
 	@cmp -s $(EQ_DIR)/rebuild/grk_top.v $(NETLIST) || \
 	  { echo "eqcheck: the RTL or synthesis changed after $(NETLIST) was built, run make place"; exit 1; }
 
 # Netlists
 	$(call eq_netlist,$(EQ_SYNTH_ODB),$(EQ_DIR)/synth/in/synth.v)
+	cp $(EQ_DIR)/synth/in/synth.v $(EQ_SYNTHESIS)/in/synth.v
 	$(call eq_netlist,$(EQ_STITCHED_ODB),$(EQ_DIR)/synth/in/stitched.v)
 	cp $(EQ_DIR)/synth/in/stitched.v $(EQ_DIR)/layout/in/stitched.v
 	$(call eq_netlist,$(EQ_PLACED_ODB),$(EQ_DIR)/layout/in/placed.v)
+
+# Gated text against synthesized netlist. The x constants of the gated text
+# are the don't-cares of Yosys (arms never taken, reads past the end of an
+# array, parallel cases), so the reference lets them take any value. Where the
+# netlist had to agree for every value of an x, 274 points were still open
+# after 10 minutes. The netlist lacks scan_out, which the RTL ties to 0.
+	$(GATESYN) ref --top grk_top $(foreach lib,$(SLOW_LIBS),--lib $(lib)) --names slang --remove-port scan_out \
+	  -o $(EQ_SYNTHESIS)/in/ref.v -f $(GATED_LIST) > $(EQ_SYNTHESIS)/ref.log 2>&1
+	printf '%s\n' \
+	  "input_paths:" \
+	  "  - ['in/ref.v', 'in/ref.v.boxes']" \
+	  "  - ['in/synth.v', 'in/ref.v.boxes']" \
+	  "verilog_design1_top: 'grk_top'" \
+	  "verilog_design2_top: 'grk_top'" \
+	  "liberty_files: $(EQ_LIBERTY)" \
+	  "mode: replace" \
+	  "coarse_cells: true" \
+	  "golden_x: dont_care" \
+	  "clock: ['clk', 'axi_aclk', 'tck']" \
+	  "control_rule: off" \
+	  "hints: ['in/stages']" \
+	  "report_json: 'report.json'" \
+	  "log_file: 'eqcheck.log'" \
+	  "threads: $(EQ_THREADS)" \
+	  "budget_wall_s: $(EQ_SYNTHESIS_BUDGET)" \
+	  > $(EQ_SYNTHESIS)/job.yaml
 
 # Synthesized against stitched netlist
 	printf '%s\n' \
@@ -92,7 +114,6 @@ equivalence: equivalence-gating
 	  "threads: $(EQ_THREADS)" \
 	  "budget_wall_s: $(EQ_BUDGET)" \
 	  > $(EQ_DIR)/synth/job.yaml
-	$(call eq_prove,$(EQ_DIR)/synth)
 
 # Stitched against placed netlist, register by register
 	printf '%s\n' \
@@ -109,7 +130,11 @@ equivalence: equivalence-gating
 	  "threads: $(EQ_THREADS)" \
 	  "budget_wall_s: $(EQ_BUDGET)" \
 	  > $(EQ_DIR)/layout/job.yaml
-	$(call eq_prove,$(EQ_DIR)/layout)
+
+# The proof of synthesis runs beside the two proofs of the layout.
+	@( $(call eq_run,$(EQ_SYNTHESIS),synthesis) ) > $(EQ_SYNTHESIS).out 2>&1 & synthesis=$$!; \
+	( $(call eq_run,$(EQ_DIR)/synth,synth) ) && ( $(call eq_run,$(EQ_DIR)/layout,layout) ); status=$$?; \
+	wait $$synthesis || status=1; cat $(EQ_SYNTHESIS).out; exit $$status
 
 # ----------------------------------------------------------------------------
 # Gating step
