@@ -403,8 +403,9 @@ holds the figures named in the last column.
        the floorplan connects it to ``scan_en``. The RTL gates keep scan mode. Shift
        opens every new gate, and capture runs on the functional enables.
      - sign-off's ``equiv``, ``rtl`` and ``gatesim`` checks, and the CI proof of the
-       gated RTL against the stitched and placed netlists with ``scan_en`` held at 0
-       (run record, sections 3 and 8)
+       RTL against each part of the gated text, and of the gated text through the
+       synthesized and stitched netlists to the placed one, with ``scan_en`` held
+       at 0 from the stitch on (run record, sections 3, 8 and 10)
    * - PR3
      - A gate of synthesis on the ``clk`` trunk is a top-level branch as an RTL gate
        is. Treating it otherwise drops lockup latches that the requirements demand and

@@ -372,9 +372,14 @@ pin.
 
 The points below were not checked, or rest on less than a full check.
 
-* The RTL against the gated RTL and the synthesized netlist rests on sign-off's RTL
-  check, which leaves about 400 compare points to random runs. CI's own proof starts
-  at the synthesized netlist (``tools/README.rst``, section 5).
+* The release run's CI proof started at the synthesized netlist. From commit
+  b494bc9 on, ``make equivalence`` proves the RTL against each part of the gated
+  text (about 5 s) and the gated text against the synthesized netlist (1.5 to 4
+  minutes), with the stages of synthesis as hints. The gated text's x constants
+  are read as 0 in the first proof and as free in the second, so the chain joins
+  exactly only where synthesis took 0 as well. A gate enable moved to another net
+  failed the first proof (not equivalent), and two swapped inputs of one cell in
+  the netlist failed the second (no answer within its budget, exit 2).
 * The gating step does not look at timing. Sign-off's timing checks every gate's
   enable, and none fails, but no enable was kept on its multiplexer for lateness.
 * The clock gating and fitted parasitics rest on one workload and one release: the
