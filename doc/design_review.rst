@@ -293,8 +293,8 @@ of the plan. They are entered in the same form.
      - minor
      - The arrays are read through views padded with zeros to a power of two
        (commit f6a6d73).
-     - ``make equivalence`` without the don't-care option; synthesis no longer
-       warns of such reads
+     - ``make equivalence``, whose proof of the RTL against the gated text runs
+       without the don't-care option; synthesis no longer warns of such reads
 
 5 Review of the supply-pin ECO
 ==============================
