@@ -820,11 +820,12 @@ The points below limit what the figures of these notes show.
 * SRAM timing comes from the macros' Liberty views, with no extraction inside a
   macro.
 * The layout holds no metal fill, and sign-off did not check density. A fill drawn
-  later must keep clear of the supply pins and of their paths to the die edge. DRC
-  was signed off with the kit's main deck, and the kit's extra rule decks are not
+  later must keep clear of the supply pins and of their paths to the die edge. The
+  sign-off run's DRC uses the kit's main deck, and the kit's extra rule decks are not
   part of the sign-off run (run record "Extra rule decks of DRC"). On this layout
-  decks 1, 2 and 5 found no marker, and decks 0, 3 and 4 have no result (run record
-  "Power recovery and release 1.2", section 8).
+  decks 0, 1, 2, 3 and 5 found no marker, and deck 4 (latch-up LU.c and LU.c1) had
+  not ended after 4.8 hours and has no result (run record "Power recovery and
+  release 1.2", section 8).
 * The kit's main deck does not report its recommended space TM2.bR between two wide
   TopMetal2 lines, so the 5.0 um between the rails at the edge straps and pins rests
   on the power-grid script's own check (run record "Power recovery and release

@@ -296,28 +296,49 @@ insertion (1.928 ns, 0.343 ns, all modes), MBIST power (38.28 mW, 0.36% and 0.30
 drop) and the read-back of the hand-off views (0 misses, 268 LEF pins labelled in the
 GDS).
 
-The kit's extra DRC rule decks ran from 07:49 of the session on a copy of the final
-layout (``make drc-extra``), beside the release run. The decks that had ended when this record
-was written, at 09:21, found no marker. The table below gives each deck's state then.
+The kit's extra DRC rule decks ran three times on copies of the final layout (``make
+drc-extra``, which turns the extra rules on and raises the patience to 20 in a copy
+of the sign-off configuration, and runs the sign-off command's DRC alone with
+``-j 8``; the command runs four decks at a time). The table gives each deck's run
+time in each attempt, from the decks' command and log files and the kit's own
+``completed in`` lines, and its markers.
 
-========== ==================================== ========= ============ =======
-Deck       Rules                                Started   Ended        Markers
-========== ==================================== ========= ============ =======
-back       main deck, back-end rules            08:49     09:05        0
-front      main deck, front-end rules           09:08     running      none yet
-wells      main deck, well rules                09:05     running      none yet
-extra 0    179 rules (seal ring, implants,      08:13     running      none yet
+* Attempt 1 started at 07:49 of a session, beside the release run, on the
+  development build's layout, whose DEF the release run's equals byte for byte.
+  Decks 0, 3, 4, front and wells had not ended when the record was first written,
+  and their results were not read before that session ended.
+* Attempt 2 started at the beginning of the next session (decks from 09:46), on the
+  layout rebuilt at commit c828127, which changes no design, constraint or flow file
+  from commit 2ca8627. The machine was shut down at about 12:05, with decks 0 and 4
+  still running after 2.3 hours. Its logs went with the machine; the times below
+  were read from them while it ran.
+* Attempt 3 started at the beginning of the session after (layout from 12:08, decks
+  from 12:32), on the layout rebuilt at commit 806d4f3 into an empty build folder.
+  The copied DEF has SHA-256 ``6babcdb2...8e94f0`` and the GDS ``39633e1f...16efc``
+  (``layout.sha256`` beside the copy). The flow's logs give the record's figures for
+  this build: 64,466 synthesized cells, 2,373 buffers and delay cells taken out
+  with 506, 956 and 4,944 kept, and 180 cells added by the repair after removal.
+
+========== ==================================== ========== ========== ========== =======
+Deck       Rules                                Attempt 1  Attempt 2  Attempt 3  Markers
+========== ==================================== ========== ========== ========== =======
+back       main deck, back-end rules            16 min     862 s      975 s      0
+front      main deck, front-end rules           not read   1,028 s    1,123 s    0
+wells      main deck, well rules                not read   1,100 s    1,188 s    0
+extra 0    179 rules (seal ring, implants,      not read   > 2.3 h    15,717 s   0
            pads, devices and others)
-extra 1    LU.a                                 08:14     08:49        0
-extra 2    LU.d                                 08:14     08:50        0
-extra 3    LU.d1                                queued    not started  none
-extra 4    LU.c, LU.c1 (latch-up)               08:13     running      none yet
-extra 5    88 rules (slits and metal fill)      08:50     09:08        0
-========== ==================================== ========= ============ =======
+extra 1    LU.a                                 35 min     2,247 s    2,316 s    0
+extra 2    LU.d                                 36 min     2,322 s    2,342 s    0
+extra 3    LU.d1                                not read   2,085 s    2,222 s    0
+extra 4    LU.c, LU.c1 (latch-up)               not read   > 2.3 h    > 4.8 h    none
+extra 5    88 rules (slits and metal fill)      18 min     1,073 s    1,201 s    0
+========== ==================================== ========== ========== ========== =======
 
-The latch-up deck was not started at the beginning of a session, so neither it nor
-deck 0, which took 4.44 hours on release 1.0, can end before the session stops, and
-the whole-run DRC of sign-off on the main deck stands for the main rules.
+In attempt 3 the main deck's three parts and decks 1, 2, 3 and 5 found no marker, as
+in attempt 2. Deck 0 took 4.37 hours and found no marker. Deck 4, the latch-up rules
+LU.c and LU.c1, had not ended after 4.8 hours, at 17:20, and no result of these two
+rules exists for release 1.2, as for release 1.0, where it ran past 5.1 hours.
+Density is not checked, since no fill is drawn.
 
 9 Before and after
 ==================
@@ -388,12 +409,14 @@ The points below were not checked, or rest on less than a full check.
 * The power breakdown's enable search reaches three nets and six levels of logic;
   140 of release 1.1's enable flops found no hold condition there and count as
   registers without an enable.
-* Of the kit's extra DRC rule decks, 1, 2 and 5 ended with no marker; 0, 3 and 4,
-  the latch-up deck among them, have no result for release 1.2 (section 8). Density
-  is not checked, since no fill is drawn.
-* ``scripts/worst_paths.py`` stops on this run, because the worst shift-mode setup
+* Of the kit's extra DRC rule decks on release 1.2 (section 8), 0, 1, 2, 3 and 5
+  found no marker. Deck 4, the latch-up rules LU.c and LU.c1, had not ended after 4.8
+  hours, and no result of these two rules exists for release 1.2. Density is not
+  checked, since no fill is drawn.
+* ``scripts/worst_paths.py`` stopped on this run, because the worst shift-mode setup
   path, from ``rst_n`` to the reset delay register of an SRAM port, is not among the
-  paths in sign-off's setup report. The worst paths of the README come from
-  sign-off's own tables.
+  paths in sign-off's setup report. From commit b830632 on it gives such a path its
+  row with the slack from sign-off's slack items and no delay split. The worst paths
+  of the README come from sign-off's own tables.
 * Helper code shared by ``flow/recover.tcl`` and ``flow/eco.tcl`` (loading the
   design at both corners) is written twice.
