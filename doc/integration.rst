@@ -25,10 +25,12 @@ and a clock tree with lighter leaves bring the workload power from 64.44 mW to
 releases 1.0 and 1.1, so every pin has moved, and the power-grid script draws the
 twelve supply pins at the die edge, where release 1.1 had them by an ECO. The
 figures come from the whole sign-off run of commit 2ca8627 from a clean
-checkout, which rebuilt the block with ``make signoff``, wrote the views and signed
-it off, unless another source is named (run record "Power recovery and release
-1.2"). The project's own checks of the layout passed as well (section 8.5). Section 9
-lists what the figures leave open.
+checkout, which rebuilt the block with ``make signoff`` and wrote the views, unless
+another source is named. The release run of commit a380ca8, whose testbench keeps
+the weight port's reset contract (section 9), gave the same figures and signed
+release 1.2 off with ``SIGNOFF PASS grk: 30 passed`` (run record "Power recovery
+and release 1.2", sections 8 and 9). The project's own checks of the layout passed
+as well (section 8.5). Section 9 lists what the figures leave open.
 
 2 Views and corners
 ===================
@@ -832,7 +834,7 @@ The points below limit what the figures of these notes show.
   1.2", section 5).
 * The weight port carries whatever the flip-flops power up with until the core
   reset, which asserts through the two-flop synchronizer, reaches it: for the first
-  two ``clk`` edges with ``rst_n`` low, ``wgt_valid`` may be 1. The testbench, whose
-  consumer can be ready at power-up, takes such a weight from some random starts,
-  which sign-off lists as open (run record "Power recovery and release 1.2",
-  section 8). The chip's combiner must ignore ``wgt_*`` while ``rst_n`` is low.
+  two ``clk`` edges with ``rst_n`` low, ``wgt_valid`` may be 1. The chip's combiner
+  must ignore ``wgt_*`` while ``rst_n`` is low. The testbench's weight consumer
+  keeps this contract: it holds ``wgt_ready`` low and takes no weight while
+  ``rst_n`` is low (run record "Power recovery and release 1.2", section 9).

@@ -285,9 +285,10 @@ stopped. The core reset asserts through the two-flop synchronizer and clears
 values and reports it once its checks arm. The RTL bench does the same from seed 9 of
 16 tried, and release 1.1's synthesized netlist from seed 11 of 16; release 1.1's
 sign-off starts did not hit it. The final netlist passes from all four starts. The
-testbench is locked and the RTL frozen, so the twelve runs stay listed in
-``signoff/pending`` and release 1.2 is not signed off. The chip's combiner must ignore
-``wgt_*`` while ``rst_n`` is low (integration notes, section 9).
+testbench was locked and the RTL frozen, so the twelve runs were listed in
+``signoff/pending`` and release 1.2 was not signed off by this run. The chip's
+combiner must ignore ``wgt_*`` while ``rst_n`` is low (integration notes, section 9).
+Section 9 gives the bench's fix and the release run that signed release 1.2 off.
 
 The project's own checks then passed on the layout: scan shift, capture and exit
 (17,632 bits, 5,481 capture strobes), MBIST and TAP (5,154 cycles), reset, pivot loop
@@ -340,11 +341,214 @@ LU.c and LU.c1, had not ended after 4.8 hours, at 17:20, and no result of these 
 rules exists for release 1.2, as for release 1.0, where it ran past 5.1 hours.
 Density is not checked, since no fill is drawn.
 
-9 Before and after
-==================
+9 Release run with the bench's reset contract
+=============================================
+
+The synthesized netlist's runs of section 8 failed because the testbench broke the
+reset contract of the weight port, not because of the design. The contract, in the
+bench's port rules and the integration notes, section 9, is that the core reset
+acts from the third ``clk`` edge after ``rst_n`` falls and that the chip's combiner
+ignores ``wgt_*`` while ``rst_n`` is low. The bench's consumer instead drove
+``wgt_ready`` from the first edge after power-up and took the weight that the
+powered-up registers offered. Sign-off's gate-level rules also say that a bench
+judges no output before reset has acted. The RTL stays frozen at commit 67d2347 and
+the layout of run 35 stays as it is.
+
+9.1 The fix
+-----------
+
+Commit a380ca8 changes the consumer of ``tb/grk_tb.sv`` and nothing else in the
+bench: while ``rst_n`` is low it takes no weight, marks none as offered, and drives
+``wgt_ready`` low. The random draw of the random consumer mode is still made in every
+cycle, so the bench's random sequence is as before. The stalled-weight checks, the
+port rules (``wgt_valid`` 0 from the third edge in reset), the unexpected-weight and
+order checks, the latency figure and every test are unchanged. The whole diff of the
+file is::
+
+    @@ -529,7 +529,7 @@ module grk_tb;
+         end
+         weight_offered = 1'b0;
+
+    -    if (wgt_valid === 1'b1 && wgt_ready === 1'b1) begin
+    +    if (rst_n === 1'b1 && wgt_valid === 1'b1 && wgt_ready === 1'b1) begin
+           carrier = weight_position / 28;
+           index   = weight_position % 28;
+           last    = weight_position == WEIGHTS - 1;
+    @@ -559,7 +559,7 @@ module grk_tb;
+             end
+           end
+           weight_position = last ? 0 : weight_position + 1;
+    -    end else if (wgt_valid === 1'b1) begin
+    +    end else if (rst_n === 1'b1 && wgt_valid === 1'b1) begin
+           weight_offered = 1'b1;
+           offered_word   = weight_word();
+         end
+    @@ -569,6 +569,11 @@ module grk_tb;
+           CONSUMER_RANDOM: wgt_ready <= random_below(100) < consumer_percent;
+           default:         wgt_ready <= 1'b0;
+         endcase
+    +    // Reset contract: while rst_n is low the consumer takes no weight and holds
+    +    // wgt_ready low. The draw above is kept, so the random sequence is as before.
+    +    if (rst_n !== 1'b1) begin
+    +      wgt_ready <= 1'b0;
+    +    end
+       end
+
+The same commit empties ``signoff/pending``, whose only row listed the failing
+runs, and adds ``scripts/bench_seeds.py``. That script reads the command lines that
+the sign-off command leaves beside the logs of its RTL bench runs
+(``run.*.log.cmd``), runs every test again from each seed asked for, and prints a
+row a test with the seeds that failed. With ``--random-start`` every register and
+memory of the model starts at a value drawn from the seed, as in sign-off's
+gate-level runs; without it they start at 0 and the seed draws only the bench's own
+random values. A run passes only with exit 0 and ``BENCH PASS`` in its log.
+
+9.2 The failure before the fix and after it
+-------------------------------------------
+
+The runs below used the layout rebuilt at commit 806d4f3 (section 8, attempt 3),
+whose synthesized netlist is the one of run 35. Before the fix, at commit af98194,
+``signoff run signoff/grk.toml --only gatesim -j 6 --out build/signoff/gs_before``
+gave ``OPEN gatesim 12 of 24 items passed``: the twelve runs of the synthesized
+netlist failed from the second start, as in section 8. The command line beside the
+log of the workload run from that start is::
+
+    prlimit --fsize=50000000 --core=0 --stack=1000000000 \
+      build/signoff/gs_before/gatesim/synth/obj/bench +verilator+seed+1 +test=workload \
+      +period_ns=7.14 +verilator+rand+reset+2 +verilator+seed+2
+
+and its log says::
+
+    [11000] ERROR: unexpected weight d914cda6 exponent -23 index 10 carrier 0
+    BENCH FAIL: 1 errors in test workload
+
+The RTL bench of a sign-off run of the same bench (``build/signoff/grk/bench``),
+run by ``python3 scripts/bench_seeds.py build/signoff/grk/bench --seeds 9
+--random-start``, which runs ``obj/bench +verilator+seed+9 +test=workload
++period_ns=7.14 +verilator+rand+reset+2`` among others, gives::
+
+    [11000] ERROR: unexpected weight ca82afd2 exponent 8 index 26 carrier 0
+    BENCH FAIL: 1 errors in test workload
+
+After the fix, at commit a380ca8, ``signoff run signoff/grk.toml --only
+bench,gatesim -j 6 --out build/signoff/gs_after`` passed the bench (17 of 17) and
+all 24 gate-level items of the synthesized and final netlists, from the three random
+starts and from all ones; its one failed item was the pending row, under which
+nothing failed any more. The same two command lines, on the benches of that run,
+print ``BENCH PASS``.
+
+The RTL bench ran from 32 seeds on each of its twelve runs, before the fix (bench of
+commit 806d4f3) and after it (bench of commit a380ca8):
+
+=========================================== ============ ============ ======================
+Bench and start                             Runs passing Seeds        First error
+                                                         failing
+=========================================== ============ ============ ======================
+Before, start at 0                          384 of 384   none
+Before, random start                        334 of 384   9, 19, 24,   unexpected weight at
+                                                         25 in every  11 ns
+                                                         run; 17 and
+                                                         22 in
+                                                         ``test=axi``
+After, start at 0                           384 of 384   none
+After, random start                         382 of 384   17 and 22 in see below
+                                                         ``test=axi``
+After, random start, scratch RTL: the       384 of 384   none
+core reset synchronizer starts released
+After, random start, scratch RTL: the       166 of 384   18 of 32 in  unexpected weight at
+weight-port valid register without reset                 each run, 20 68 ns
+                                                         in
+                                                         ``test=axi``
+=========================================== ============ ============ ======================
+
+The fixed bench fails on a scratch copy of the RTL whose weight-port valid register
+(``wgt_valid`` in ``rtl/grk_weights.sv``) loses its reset: the register keeps its
+powered-up 1 through the reset, and the weight is offered once ``rst_n`` rises.
+From seed 9 with a random start the workload run prints::
+
+    [68000] ERROR: unexpected weight ca82afd2 exponent 8 index 26 carrier 0
+    BENCH FAIL: 1 errors in test workload
+
+Sign-off's own RTL bench run, which starts at 0, passes that scratch copy (17 of 17),
+since the register then starts at 0. Neither scratch copy is committed.
+
+The two RTL runs of ``test=axi`` that fail after the fix from random starts, from
+seeds 17 and 22, failed before it as well. Seed 17 reads ``00000008`` from STATUS and
+``00000036`` from CLAMP_COUNT just after power-up, where the bench expects 0, and seed
+22 sees no weight of the update after the refused one. A waveform of seed 17 shows
+the cause in the RTL simulation. The core reset synchronizer's second flop draws 0
+at the start, so the core reset is low from time 0 and never falls. The pivot
+reciprocal's clamp register, reset asynchronously, drew 1, and its clock gate stays
+closed during the reset, so the register sees neither a clock edge nor a falling
+reset edge and keeps its 1; ``clamp_event`` then counts at every cycle. A cell's
+asynchronous reset acts on its level, so the netlists do not do this, and every
+gate-level run passes. With a scratch copy whose synchronizer flops start at 1, so
+that the simulator sees the core reset fall at the second edge, all 384 random-start
+runs pass. The two runs stay listed as misses of the RTL simulation from random
+starts (section 11); sign-off runs the RTL bench from a start at 0.
+
+9.3 Release run
+---------------
+
+``make signoff SIGNOFF_FLAGS=--release`` ran at commit a380ca8 in a clean clone into
+an empty build folder, started at 18:06 and ended at 19:19 (73 minutes), with exit 0:
+the gating step, synthesis, the layout with the recovery stage, the hand-off views,
+the sign-off command and the project's own checks. The verdict line was::
+
+    SIGNOFF PASS grk: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Its figures were::
+
+    figures: bench_update_cycles=15169 bench_mbist_cycles=5150 synth_cells=64452
+    die_area_um2=4.1516e+06 core_area_um2=4.0595e+06 cell_area_um2=1.1889e+06
+    wire_length_um=4.6554e+06 power_mw=54.623 period_ns=7.14 setup_slack_ns=0.045376
+    hold_slack_ns=0.05817 timed_endpoints=99488 exceptions=17 excepted_endpoints=16996
+    max_delays_ns=7.14 multicycles=9
+
+The four goals pass: workload power 54.62 mW against 58.0, die area 4,151,614 um2
+against 4,204,000, update time 15,169 cycles against 17,000 and MBIST 5,150 cycles
+against 20,000. Coverage and mutants met their bars with as many caught as the CI
+run of commit 806d4f3 with the old bench: lines 98.477% (2,199 of 2,233), branches
+96.497% (909 of 942), mutants 29 of 30 over all modules and 20 of 20 in control
+logic. The lock check compared the 38 locked files and found none missing or
+changed, the record check found every figure as ``runs/signoff.csv`` holds it,
+``gatesim`` passed all 24 runs from seed1, seed2, seed3 and ones, and
+``signoff/pending`` was empty.
+
+The figures equal those of the run at commit 2ca8627 (section 8). The SHA-256 of
+the layout's files, against those of the layout rebuilt at commit 806d4f3 for the
+extra decks (section 8, attempt 3):
+
+===================== ========================= ========================= ================
+File                  Rebuilt at 806d4f3        Release run, a380ca8      Difference
+===================== ========================= ========================= ================
+final ``grk.def``     ``6babcdb2...8e94f0``     ``6babcdb2...8e94f0``     none
+final ``grk.gds``     ``39633e1f...16efc``      ``95d6c10e...e7cd1edd``   write dates only
+synthesized ``grk.v`` ``d0f69efd...0c02d5``     ``d0f69efd...0c02d5``     none
+===================== ========================= ========================= ================
+
+The GDS stream stamps the library and each structure with the time of writing.
+``python3 scripts/gds_compare.py``, which compares two streams record by record
+apart from those dates, finds 12,919,439 records in each, 516 that differ only in
+their dates (the library and 515 structures, written at 12:17:08 and at 18:13:51),
+and none that differs otherwise. On a copy with one coordinate byte changed it
+reports that record and exits 1, and on a stream cut short it exits 2. The files of
+the run at commit 2ca8627 were not kept, so against that run the comparison rests on
+the figures, which are all equal.
+
+The project's own checks then passed on the layout: scan shift, capture and exit
+(17,632 bits, 5,481 capture strobes), MBIST and TAP (5,154 cycles), reset, pivot loop
+(9 cycles), floorplan, scan wirelength (6.88%), reachability (12 of 12 pins), clock
+insertion (1.928 ns, 0.343 ns, all modes), MBIST power (38.28 mW, 0.36% and 0.30%
+drop) and the read-back of the hand-off views (0 misses, 268 LEF pins labelled in the
+GDS).
+
+10 Before and after
+===================
 
 The table below sets release 1.2 (layout run 35, whole sign-off run of commit
-2ca8627) against release 1.1 (commit d7cef69). Power is at the typical corner on
+2ca8627, whose figures the release run of commit a380ca8 repeats) against release
+1.1 (commit d7cef69). Power is at the typical corner on
 the sign-off workload, slack at the binding corner of each check.
 
 =============================================== ================ ================
@@ -388,7 +592,7 @@ two gates in series. Hold at the fast corner rose from +0.018 to +0.061 ns in th
 func mode, where release 1.1's worst hold path ended at an ingest bank's write-data
 pin.
 
-10 Unchecked
+11 Unchecked
 ============
 
 The points below were not checked, or rest on less than a full check.
@@ -406,6 +610,14 @@ The points below were not checked, or rest on less than a full check.
 * The clock gating and fitted parasitics rest on one workload and one release: the
   fit on release 1.1's nets, the gating gains on the locked workload.
 * The recovery stage's downsizing resized no cell on this layout (section 7).
+* The RTL bench from random starts, which sign-off does not run, fails
+  ``test=axi`` from seeds 17 and 22 of 32, before the bench's fix as after it
+  (section 9). The cause was read from a waveform of seed 17 only; for seed 22 it
+  rests on the scratch copy whose reset synchronizer starts released, with which
+  both pass.
+* The bench's consumer takes no weight while ``rst_n`` is low, so no bench run
+  judges the weight port in the first two ``clk`` edges of a reset; the port rules
+  hold ``wgt_valid`` to 0 from the third.
 * The power breakdown's enable search reaches three nets and six levels of logic;
   140 of release 1.1's enable flops found no hold condition there and count as
   registers without an enable.
