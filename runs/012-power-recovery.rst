@@ -493,7 +493,10 @@ starts (section 11); sign-off runs the RTL bench from a start at 0.
 ``make signoff SIGNOFF_FLAGS=--release`` ran at commit a380ca8 in a clean clone into
 an empty build folder, started at 18:06 and ended at 19:19 (73 minutes), with exit 0:
 the gating step, synthesis, the layout with the recovery stage, the hand-off views,
-the sign-off command and the project's own checks. The verdict line was::
+the sign-off command and the project's own checks. A first start at 17:49, in a
+clone whose parent folder holds no lock, was stopped in its sign-off run once the
+lock check had printed ``N/A`` for want of a lock to compare; the run above was
+started again in a clone beside the lock. The verdict line was::
 
     SIGNOFF PASS grk: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
