@@ -72,9 +72,9 @@ STAGE_INPUTS_place     := flow/pins.tcl flow/place_post.tcl flow/scan_stitch.tcl
 STAGE_INPUTS_cts       := flow/config_cts.mk flow/cts_gates.tcl flow/cts_post.tcl
 STAGE_INPUTS_clocks    := flow/clock_report.tcl flow/parasitics.tcl
 STAGE_INPUTS_route     := flow/config_route.mk flow/route_global.tcl flow/route_detail.tcl
-STAGE_INPUTS_recover   := flow/write_def.tcl flow/extract_signoff.tcl flow/recover.tcl flow/rc_fitted.tcl \
+STAGE_INPUTS_recover   := flow/write_def.tcl flow/extract_signoff.tcl flow/recover.tcl flow/load_routed.tcl flow/rc_fitted.tcl \
                           flow/parasitics.tcl
-STAGE_INPUTS_eco       := flow/eco.tcl flow/rc_fitted.tcl flow/parasitics.tcl
+STAGE_INPUTS_eco       := flow/eco.tcl flow/load_routed.tcl flow/rc_fitted.tcl flow/parasitics.tcl
 STAGE_INPUTS_handoff   := flow/handoff.tcl flow/handoff_sdc.tcl flow/handoff_sdc.py flow/handoff_lef.py \
                           flow/scan_chains.tcl
 STAGE_INPUTS_picture   := flow/picture.tcl
