@@ -58,7 +58,7 @@ clock-insertion: handoff
 	for mode in $(MODES); do \
 	  $(SESSION_ENV) GRK_MODE=$$mode GRK_DEF=$(abspath $(CLOCK_DEF)) GRK_SPEF=$(abspath $(CLOCK_SPEF)) \
 	    GRK_REPORT=$(abspath $(CLOCK_WORK))/$$mode.txt \
-	    $(OPENROAD) -exit -threads 1 scripts/clock_insertion.tcl > $(CLOCK_WORK)/$$mode.log 2>&1 & \
+	    $(OPENROAD) -exit -threads 1 flow/clock_report.tcl > $(CLOCK_WORK)/$$mode.log 2>&1 & \
 	done; status=0; for job in $$(jobs -p); do wait $$job || status=1; done; \
 	for mode in $(MODES); do cat $(CLOCK_WORK)/$$mode.txt 2>/dev/null || tail -3 $(CLOCK_WORK)/$$mode.log; done; \
 	exit $$status
