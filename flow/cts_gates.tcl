@@ -72,11 +72,15 @@ proc ::gate_split {loads limit} {
 # ============================================================================
 
 set copies 0
+# Spare gates have nothing on GCLK.
 foreach gate [$block getInsts] {
-  if {![string match sg13g2_slgcp_* [[$gate getMaster] getName]]} {
+  if {![string match sg13g2_slgcp_* [[$gate getMaster] getName]] || [string match spare_* [$gate getName]]} {
     continue
   }
   set output [[$gate findITerm GCLK] getNet]
+  if {$output eq "NULL"} {
+    continue
+  }
   set total  [::gate_registers_below $output]
   if {$total <= $gate_limit} {
     continue

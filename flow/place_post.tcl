@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------------
 # place_post.tcl
-# Scan stitch and port buffers after global placement
+# Scan stitch, port buffers and spares after global placement
 # ----------------------------------------------------------------------------
 
 if {[info exists ::env(GRK_NO_SCAN)] && $::env(GRK_NO_SCAN)} {
@@ -71,4 +71,13 @@ foreach bterm [$block getBTerms] {
   puts "Port buffer for [$bterm getName]"
   incr added
 }
+global_connect
+
+# ============================================================================
+# Spare cells
+# ============================================================================
+
+# Spares come after the scan stitch, so that no chain takes them. The hook
+# runs inside a procedure, and the script's procedures share its globals.
+uplevel #0 [list source $::env(GRK_ROOT)/flow/spares.tcl]
 global_connect

@@ -114,9 +114,11 @@ proc ::scan_first_stage {inst roots} {
 # Scan registers and their branches
 # ============================================================================
 
+# Spare registers, tied low, never join a chain.
 set registers {}
 foreach inst [$block getInsts] {
-    if {![regexp {^sg13g2_sdfrbpq_\d+$} [[$inst getMaster] getName]]} {
+    if {![regexp {^sg13g2_sdfrbpq_\d+$} [[$inst getMaster] getName]] ||
+        [string match spare_* [$inst getName]]} {
         continue
     }
     if {![$inst isPlaced]} {
@@ -228,7 +230,7 @@ for {set c 0} {$c < $chain_count} {incr c} {
 # synthesis adds take scan_en.
 set scan_mode ""
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} {
+    if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1" || [string match spare_* [$inst getName]]} {
         continue
     }
     set net [[$inst findITerm SCE] getNet]
