@@ -9,7 +9,8 @@ SHELL := /bin/bash
 
 include tools/tools.mk
 
-FINAL_DEF := build/grk/final/grk.def
+FINAL_DEF    := build/grk/final/grk.def
+FINAL_SPARES := build/grk/final/grk_spares.tsv
 FINAL_ODB := $(ORFS_RESULTS)/6_final.odb
 
 SIGNOFF_CONFIG := signoff/grk.toml
@@ -40,6 +41,7 @@ checks: gds handoff
 	$(MAKE) reset-sim
 	$(MAKE) pivot-sim
 	$(PYTHON) scripts/check_floorplan.py $(FINAL_DEF) --settings flow/config.mk
+	$(PYTHON) scripts/check_spares.py $(FINAL_DEF) $(FINAL_SPARES)
 	$(PYTHON) scripts/scan_wirelength.py $(FINAL_DEF)
 	$(MAKE) reach
 	$(MAKE) clock-insertion

@@ -32,6 +32,8 @@ SCAN_REGISTERS = re.compile(r"^sg13g2_sdfrbpq_\d+$")
 LOCKUP_LATCHES = re.compile(r"^sg13g2_dllrq_\d+$")
 SCAN_OUT_GATES = re.compile(r"^sg13g2_and2_\d+$")
 TIE_HIGH = re.compile(r"^sg13g2_tiehi$")
+# Spare cells have every input tied low and join no chain or clock.
+SPARES = re.compile(r"^spare_")
 ASYNCHRONOUS_PORTS = ("rst_n", "axi_aresetn")
 
 
@@ -316,7 +318,7 @@ def scan_mode_source(netlist, problems):
     """
     sources = set()
     for instance, component in netlist.components.items():
-        if not CLOCK_GATES.match(component["master"]):
+        if not CLOCK_GATES.match(component["master"]) or SPARES.match(instance):
             continue
         source = netlist.source(netlist.net_of.get((instance, "SCE")), BUFFERS)
         if source == ("PIN", "scan_en"):
@@ -578,7 +580,8 @@ def check(design, settings, masters):
     netlist = Netlist(design)
     problems = []
     chains = trace_chains(netlist, problems)
-    registers = {name for name, c in components.items() if SCAN_REGISTERS.match(c["master"])}
+    registers = {name for name, c in components.items()
+                 if SCAN_REGISTERS.match(c["master"]) and not SPARES.match(name)}
     lengths = []
     lockups = 0
     for c, chain in enumerate(chains):

@@ -50,6 +50,9 @@ equivalence_pid=$!
 python3 scripts/check_floorplan.py "$PLACED_DEF" --settings flow/config.mk > "$LOGS/floorplan.log" 2>&1
 record floorplan $?
 
+python3 scripts/check_spares.py "$PLACED_DEF" "$(dirname "$PLACED_DEF")/spares.tsv" > "$LOGS/spares.log" 2>&1
+record spares $?
+
 wait "$bench_pid"
 record signoff $?
 

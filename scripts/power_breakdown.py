@@ -1131,7 +1131,7 @@ def main():
     gate_samples = []
     gate_leakage = []
     for name, master in layout.masters.items():
-        if master == RTL_GATE:
+        if master == RTL_GATE and not name.startswith("spare_"):
             gate_samples.append(((rate(activity, f"{name}.CLK"), rate(activity, f"{name}.GCLK")),
                                  power[name][1]))
             gate_leakage.append(power[name][3])
