@@ -99,6 +99,11 @@ names  = ["scan_lockup_*"]
 reason = "lockup latches between clock domains and clock-gate branches on the scan chains"
 
 [[allow]]
+what   = "latch"
+names  = ["spare_*_latch0"]
+reason = "spare lockup latches of the spare-cell clusters, held in reset with every input tied low, for metal-only changes"
+
+[[allow]]
 what   = "unread_input"
 names  = ["path_data[24]", "path_data[25]", "path_data[26]", "path_data[27]", "s_axi_wdata[16]", "s_axi_wdata[17]", "s_axi_wdata[18]", "s_axi_wdata[19]", "s_axi_wdata[20]", "s_axi_wdata[21]", "s_axi_wdata[22]", "s_axi_wdata[23]", "s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]"]
 reason = "reserved bits of the path record, and register bits above 15, which no register implements"
