@@ -67,7 +67,7 @@ STAGE_INPUTS_floorplan := $(NETLIST) $(SYNTH_DIR)/cells_by_unit.txt $(SDC_FILES)
                           flow/floorplan_size.tcl flow/floorplan_post.tcl flow/scan_swap.tcl \
                           flow/floorplan.tcl flow/rows.tcl flow/pdn.tcl flow/pdn_pins.tcl \
                           flow/tracks.tcl flow/route_layers.tcl flow/rc_fitted.tcl flow/parasitics.tcl
-STAGE_INPUTS_place     := flow/pins.tcl flow/place_post.tcl flow/scan_stitch.tcl flow/scan_order.py flow/scan_chains.tcl \
+STAGE_INPUTS_place     := flow/pins.tcl flow/place_post.tcl flow/spares.tcl flow/scan_stitch.tcl flow/scan_order.py flow/scan_chains.tcl \
                           flow/place_repair.tcl flow/check_place.tcl
 STAGE_INPUTS_cts       := flow/config_cts.mk flow/cts_gates.tcl flow/cts_post.tcl
 STAGE_INPUTS_clocks    := flow/clock_report.tcl flow/parasitics.tcl
@@ -293,6 +293,7 @@ $(SIGNOFF_DIR)/synth/grk.v: $(NETLIST)
 $(SIGNOFF_DIR)/final/grk.def: $(STAGE_DIR)/final.done
 	mkdir -p $(@D)
 	cp $(ORFS_RESULTS)/6_final.def $@
+	cp $(ORFS_RESULTS)/spares.tsv $(SIGNOFF_DIR)/final/grk_spares.tsv
 
 $(SIGNOFF_DIR)/final/grk.gds: $(STAGE_DIR)/gds.done
 	mkdir -p $(@D)
