@@ -18,6 +18,8 @@ CELL_CORNERS = {'slow': 'slow_1p08V_125C', 'typ': 'typ_1p20V_25C', 'fast': 'fast
 MACRO_CORNERS = {'slow': 'slow_1p08V_125C', 'typ': 'typ_1p20V_25C', 'fast': 'fast_1p32V_m55C'}
 REFERENCE = re.compile(r'-reference_pin \[get_pins \{[^}]*\}\]')
 SPEF_MISS = re.compile(r'^Warning \d+: \S+\.spef line \d+, .* not found')
+# Spare registers and latches have their clock pins tied low.
+SPARE_PIN = re.compile(r'^spare_\w+/\w+$')
 
 misses = []
 
@@ -52,7 +54,8 @@ def run_session(arguments, mode, corner):
 
 
 def read_result(path):
-    result = {'worst': {}, 'ends': {}, 'unconstrained': [], 'warnings': [], 'unannotated': []}
+    result = {'worst': {}, 'ends': {}, 'unconstrained': [], 'warnings': [], 'unannotated': [],
+              'items': {}}
     with open(path) as source:
         for line in source:
             fields = line.rstrip('\n').split('\t')
@@ -64,6 +67,8 @@ def read_result(path):
                 result['unconstrained'].append(fields[1])
             elif fields[0] == 'setup_warning':
                 result['warnings'].append(fields[1])
+            elif fields[0] == 'setup_item' and len(fields) > 2:
+                result['items'].setdefault(fields[1], []).append(fields[2])
             elif fields[0] == 'unannotated' and int(fields[2]) > 0:
                 result['unannotated'].append(fields[1])
     return result
@@ -111,6 +116,10 @@ def compare_timing(arguments, mode, corner, work, status, rows):
     for pin in fresh['unconstrained']:
         miss(f'{label}: unconstrained endpoint {pin}')
     for warning in fresh['warnings']:
+        items = fresh['items'].get(warning, [])
+        if items and all(SPARE_PIN.match(item) for item in items):
+            print(f'NOTE  {label}: check_setup: {warning} All are spare-cell pins.')
+            continue
         miss(f'{label}: check_setup: {warning}')
     for driver in fresh['unannotated']:
         miss(f'{label}: driver {driver} has loads and no parasitics')
