@@ -159,7 +159,7 @@ picture: gds
 	test -n "$$die"; \
 	convert $(PICTURE_WORK)/grk.png -resize 640x \
 	  -background white -gravity south -splice 0x24 -font DejaVu-Sans -fill black -pointsize 15 \
-	  -annotate +0+4 "Die $$die" -colors 64 doc/images/grk_layout.png
+	  -annotate +0+4 "Die $$die, spare clusters in orange" -colors 64 doc/images/grk_layout.png
 	convert $(PICTURE_WORK)/grk_pins.png -resize 480x \
 	  -background white -gravity south -splice 0x24 -font DejaVu-Sans -fill black -pointsize 13 \
 	  -annotate +0+4 "South edge, 120 x 60 um around the cut" -colors 32 doc/images/grk_supply_pins.png

@@ -32,14 +32,16 @@ if {$finger eq ""} {
 set center [expr {double([lindex $finger 0] + [lindex $finger 1]) / 2 / $dbu}]
 set window [list [expr {$center - 60}] -8 [expr {$center + 60}] 52]
 
-# Whole die with cells, macros and pins, then the south cut with the
-# supply nets on TopMetal1 and TopMetal2 only
+# Whole die with cells, macros, pins and the spare clusters highlighted,
+# then the south cut with the supply nets on TopMetal1 and TopMetal2 only
 set image_commands [subst -nocommands {
   gui::fit
   gui::set_display_controls "Nets/*" visible false
   gui::set_display_controls "Instances/Physical/*" visible false
   gui::set_display_controls "Misc/Scale bar" visible true
+  select -type Inst -name spare_* -highlight 4
   save_image -width 1600 $::env(GRK_IMAGE)
+  gui::clear_highlights -1
 
   gui::set_display_controls "Nets/Power" visible true
   gui::set_display_controls "Nets/Ground" visible true
