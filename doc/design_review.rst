@@ -457,3 +457,94 @@ holds the figures named in the last column.
        need.
      - sign-off hold in every mode at both corners, and the counts of cells removed,
        resized and added again (run record, section 7)
+
+7 Review of the spare-cell plan
+===============================
+
+The findings below were raised on the plan of release 1.3, a new layout of the frozen
+RTL with spare-cell clusters in the base layers, before its scripts were written. The
+run record "Spare cells and release 1.3" holds the runs named in the last column.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - SP1
+     - The floorplan and chain check takes every ``sg13g2_sdfrbpq_*`` as a chain
+       register and every ``sg13g2_s?lgcp_*`` as a gate under the scan-mode register,
+       so the spare registers fail its chain item and the tied spare gates give a
+       second test-enable source. Spares that exist before the scan stitch are
+       stitched with their clock tied low, which breaks shift.
+     - serious
+     - The spares are created after global placement, the scan swap and the scan
+       stitch (``flow/place_post.tcl``). The stitch and the check leave ``spare_*``
+       out, and the spare check holds that no spare is on a chain. The integration
+       notes except the spares from the chain statement.
+     - the chain check on the placed DEF of layout run 37, where the check without
+       the exception fails, and on the final DEF of run 38 in ``make checks``; the
+       scan simulation on the final netlist; the spare check (record, sections 3
+       and 5)
+   * - SP2
+     - The clock-gate copy hook and the clock insertion report walk the net on the
+       GCLK pin of every ``sg13g2_slgcp_*``. A spare gate has none, so the clock stage
+       and the report stop.
+     - serious
+     - Both skip ``spare_*`` and any gate without a GCLK net, and the two clock
+       insertion reports are merged into ``flow/clock_report.tcl``.
+     - the clock stage of layout run 37; the old report stopping on a spare gate and
+       the merged one passing; ``make clock-insertion`` on the hand-off SPEF of run
+       38 in all four modes (record, sections 2 and 5)
+   * - SP3
+     - CI proves the synthesized netlist against the stitched one, which refuses
+       registers that nothing reads, and the stitched against the placed one
+       register by register, so the spare registers fail one proof or the other.
+     - serious
+     - The netlist copies of the project's proofs drop the ``spare_*`` cells and their
+       tie nets, with the reason in the script. The spare check shows that no spare
+       drives anything, and sign-off's ``equiv`` and ``rtl`` take the final netlist
+       with its spares.
+     - ``make equivalence`` on the placement of layout run 37, and sign-off's
+       ``equiv`` and ``rtl`` (record, sections 3 and 4)
+   * - SP4
+     - An early logic run before routing judges only the constraints and taps, and an
+       ``[[allow]]`` row whose names match nothing fails.
+     - minor
+     - One run of ``structure``, ``equiv`` and ``rtl`` with its own output folder on
+       the first layout with spares, and allow rows only for what it reports.
+     - that run on layout run 37, which reported the 92 spare latches alone
+       (record, section 4)
+   * - SP5
+     - A ``dont_touch`` spare register stops the clock tree builder, and without
+       ``dont_touch`` later steps may size, remove or buffer a spare.
+     - minor
+     - The spares are FIXED. The combinational spares, the tie cells and the tie nets
+       are ``dont_touch``; the spare registers, latch and gate are not, and the spare
+       check covers them.
+     - the spare check's count and place items on the final DEF of the release run
+       (record, section 5)
+   * - SP6
+     - The outline's 10% growth is for repair, the tree and hold cells, and release
+       1.2 already reads 52.1%. The spares add about 25,000 um2.
+     - minor
+     - The die of release 1.2 is kept, the spares are created after the outline, and
+       the utilization is stated and measured. The clusters came to 35,941 um2.
+     - the floorplan check's utilization on the final DEF (52.7%), the die goal and
+       the comparison of die, rows, macros and pins with release 1.2 (record,
+       sections 3 and 6)
+   * - SP7
+     - A new register at a change of clock branch needs a lockup latch, hold at the
+       fast corner needed hold cells in release 1.2, and a long new connection to a
+       small input can break the antenna ratio, which a metal-only change cannot mend
+       with a new diode.
+     - minor
+     - Each cluster adds one ``sg13g2_dllrq_1``, one ``sg13g2_dlygate4sd3_1`` and one
+       ``sg13g2_antennanp`` with its pin unconnected, the latch and delay cell tied
+       like the rest. The change procedure uses the diode or a layer hop for a long
+       connection.
+     - the spare check's count item, and the procedure in the integration notes,
+       section 10.2

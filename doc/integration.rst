@@ -18,19 +18,19 @@ given in the Ataraxy-GRK specification, and its ports, registers and ordering ru
 in the Ataraxy-GRK interface. These notes give what the chip must provide and
 respect around the block.
 
-The block is delivered as release 1.2, a new layout of the RTL frozen at commit
-67d2347 (layout run 35). Clock gates on register enables, put in ahead of synthesis,
-and a clock tree with lighter leaves bring the workload power from 64.44 mW to
-54.62 mW (specification, section 9). The die is smaller than that of
-releases 1.0 and 1.1, so every pin has moved, and the power-grid script draws the
-twelve supply pins at the die edge, where release 1.1 had them by an ECO. The
-figures come from the whole sign-off run of commit 2ca8627 from a clean
-checkout, which rebuilt the block with ``make signoff`` and wrote the views, unless
-another source is named. The release run of commit a380ca8, whose testbench keeps
-the weight port's reset contract (section 9), gave the same figures and signed
-release 1.2 off with ``SIGNOFF PASS grk: 30 passed`` (run record "Power recovery
-and release 1.2", sections 8 and 9). The project's own checks of the layout passed
-as well (section 8.5). Section 9 lists what the figures leave open.
+The block is delivered as release 1.3, a new layout of the RTL frozen at commit
+67d2347 (layout run 38) with 93 clusters of spare cells in its base layers, so that
+a later change of function can be made in metal alone (section 10). Its die, rows,
+macros and pins are those of release 1.2, and the chip's floorplan, the abstract's
+outline and the pin order do not change. Release 1.2 brought clock gates on register
+enables and a clock tree with lighter leaves, which take the workload power from
+64.44 mW in release 1.1 to 54.43 mW in release 1.3 (specification, section 9), and
+the power-grid script's twelve supply pins at the die edge. The figures come from
+the whole sign-off run of commit e4b3a48 with ``make signoff``, which rebuilt the
+block and wrote the views, unless another source is named. The release run from a
+clean checkout is given in the run record "Spare cells and release 1.3". The
+project's own checks of the layout passed as well (section 8.5). Section 9 lists
+what the figures leave open.
 
 2 Views and corners
 ===================
@@ -159,7 +159,7 @@ both timed at 40 ns.
 The block has three clock pins, listed below with the mean clock arrival at the
 block's port registers, from the pin to the register clock pins, at each corner.
 The arrivals are those of the sign-off clocks check in the whole sign-off run of
-commit 2ca8627 from a clean checkout, and all modes give the same arrivals.
+commit e4b3a48, and all modes give the same arrivals.
 
 .. list-table::
    :header-rows: 1
@@ -174,29 +174,29 @@ commit 2ca8627 from a clean checkout, and all modes give the same arrivals.
    * - ``clk``
      - 7.14 ns
      - reference
-     - 1.720 ns
-     - 1.100 ns
-     - 0.749 ns
+     - 1.709 ns
+     - 1.093 ns
+     - 0.741 ns
    * - ``axi_aclk``
      - 14.28 ns
      - ``clk`` divided by 2, rising edges aligned at the pins
-     - 1.793 ns
-     - 1.127 ns
-     - 0.763 ns
+     - 1.778 ns
+     - 1.121 ns
+     - 0.761 ns
    * - ``tck``
      - 50 ns
      - asynchronous to both
-     - 0.284 ns
-     - 0.180 ns
-     - 0.123 ns
+     - 0.286 ns
+     - 0.186 ns
+     - 0.130 ns
 
 ``axi_aclk`` is declared as a clock generated from the ``clk`` pin at the
 ``axi_aclk`` pin, divided by 2 with no offset. All paths between the register file
 and the core are timed as synchronous paths, with no synchronizer, so the chip must
 deliver the two clocks with each rising edge of ``axi_aclk`` on a rising edge of
 ``clk`` at the pins. Sign-off times these paths with no offset between the pins. The
-setup and hold reports of the whole sign-off run of commit 2ca8627 from a clean
-checkout list the worst paths of each path group in every mode and corner. In the
+setup and hold reports of the whole sign-off run of commit e4b3a48 list the worst
+paths of each path group in every mode and corner. In the
 func, capture and mbist modes no path between ``clk`` and ``axi_aclk`` is among
 them. The offset that the block tolerates is therefore not available from sign-off,
 and these notes give no figure for it. The chip must time the crossing paths with
@@ -221,27 +221,26 @@ sign-off's extraction, against the specification's 3.0 ns and 0.6 ns.
      - Skew
      - Latest and earliest sink
    * - ``func``
-     - 1.928 ns
-     - 0.343 ns
-     - a lane register behind a lane gate and a gate of the gating step, a weight
-       bank macro clock pin (1.585 ns)
+     - 1.915 ns
+     - 0.330 ns
+     - a read register of covariance bank 2, the clock pin of covariance bank 1
+       (1.585 ns)
    * - ``shift``
-     - 1.928 ns
-     - 0.343 ns
+     - 1.915 ns
+     - 0.330 ns
      - the same
    * - ``capture``
-     - 1.928 ns
-     - 0.343 ns
+     - 1.915 ns
+     - 0.330 ns
      - the same
    * - ``mbist``
-     - 1.928 ns
-     - 0.343 ns
+     - 1.915 ns
+     - 0.330 ns
      - the same
 
 No mode's case analysis cuts the tree, so the four modes agree. The macro clock pins
 arrive earliest, and over registers and latches alone the skew of the mid arrivals
-is 0.24 ns. The
-despreader and the combiner must be balanced to the ``clk`` arrival of the first
+is 0.26 ns. The despreader and the combiner must be balanced to the ``clk`` arrival of the first
 table, the mean at the port registers, because the port budgets count from it.
 
 3.3 Port budgets
@@ -417,7 +416,7 @@ The abstract obstructs all layers from Metal1 to TopMetal1 over the whole die, a
 TopMetal2 over the whole die but the twelve supply pins, so the chip routes nothing
 across the block and reaches the signal and supply pins only at the die edge. The block needs no halo outside its outline. Its rows lie 10 um inside each edge,
 on the site and row grid, and the margin between them and the die edge holds signal
-wires and the supply edge straps of section 5. The die of release 1.2 is
+wires and the supply edge straps of section 5. The die of releases 1.2 and 1.3 is
 2,407.04 x 1,724.78 um, 13.92 um narrower and 11.34 um lower than that of releases
 1.0 and 1.1.
 
@@ -527,23 +526,23 @@ which is given below for the 1.20 V supply.
    :widths: 12 30 30 28
 
    * - Rail
-     - Block, at 54.62 mW
+     - Block, at 54.43 mW
      - Block, at 1.25 times
      - Left for the chip's grid
    * - VDD
-     - 0.57% (6.79 mV)
-     - 0.71% (8.49 mV)
-     - 1.29% (15.51 mV)
+     - 0.57% (6.89 mV)
+     - 0.72% (8.62 mV)
+     - 1.28% (15.38 mV)
    * - VSS
-     - 0.48% (5.70 mV)
-     - 0.59% (7.13 mV)
-     - 1.41% (16.87 mV)
+     - 0.47% (5.60 mV)
+     - 0.58% (7.00 mV)
+     - 1.42% (17.00 mV)
 
 The measured drops come from the static IR check of the whole sign-off run, at the
 workload's power, with each rail held at its ideal voltage over its six pin shapes
 at the die edge. The other columns scale them by 1.25, since the drop is
 proportional to the power. At 1.25 times the workload the block draws about 57 mA
-(68.3 mW at 1.20 V) through each rail. Release 1.1 dropped 0.71% on VDD and 0.56%
+(68.0 mW at 1.20 V) through each rail. Release 1.1 dropped 0.71% on VDD and 0.56%
 on VSS at 64.44 mW.
 
 6 Power
@@ -552,8 +551,8 @@ on VSS at 64.44 mW.
 The power of the two runs that the supply must carry is listed below, at the typical
 corner with the activity of each run, with the workload of release 1.1 beside it.
 The workload figures are those of the sign-off power and static IR checks in the
-whole sign-off run of commit 2ca8627 from a clean checkout, whose total matches the
-one recorded in ``runs/signoff.csv``. The MBIST figures are those of
+whole sign-off run of commit e4b3a48, whose total matches the one recorded in
+``runs/signoff.csv``. The MBIST figures are those of
 ``make mbist-power`` in that run, which runs the same two checks with the MBIST
 workload in the mbist mode.
 
@@ -566,20 +565,20 @@ workload in the mbist mode.
      - MBIST
      - Workload, release 1.1
    * - Total power
-     - 54.62 mW
-     - 38.28 mW
+     - 54.43 mW
+     - 38.08 mW
      - 64.44 mW
    * - Clock network
-     - 11.23 mW
-     - 7.80 mW
+     - 11.16 mW
+     - 7.62 mW
      - 15.30 mW
    * - Registers and latches
-     - 27.68 mW
-     - 14.63 mW
+     - 27.67 mW
+     - 14.62 mW
      - 33.22 mW
    * - Combinational cells
-     - 9.57 mW
-     - 1.31 mW
+     - 9.45 mW
+     - 1.30 mW
      - 9.78 mW
    * - SRAM macros, from their Liberty power
      - 6.14 mW
@@ -590,8 +589,8 @@ workload in the mbist mode.
      - 0.36%
      - 0.71%
    * - Static drop, VSS
-     - 0.48%
-     - 0.30%
+     - 0.47%
+     - 0.29%
      - 0.56%
 
 The workload run (``test=workload``) holds two back-to-back updates of both carriers
@@ -599,7 +598,7 @@ in the func mode, and the MBIST run (``test=mbist``) a full March C- run over th
 in the mbist mode. Both figures are estimates. The activity comes from a simulation
 without cell delays, so glitch power is left out, and each SRAM is represented by
 its Liberty power and its abstract, so the drop inside a macro is not included. The
-clock gates of release 1.2 open only while their registers load, so a workload with
+clock gates open only while their registers load, so a workload with
 more traffic than two back-to-back updates draws more; ``make power-breakdown``
 gives the load fraction of every enable group.
 
@@ -654,12 +653,13 @@ synchronizers are bypassed and the pins drive the register resets directly
 8.1 Scan chains
 ---------------
 
-All registers outside the TAP are scan registers (``sg13g2_sdfrbpq``), and they
-form eight chains with one ``scan_en``, from ``scan_in[c]`` to
-``scan_out[c]``. ``scan_out[c]`` is the last element of chain c ANDed with scan
+All registers outside the TAP and the spare clusters (section 10) are scan
+registers (``sg13g2_sdfrbpq``), and they form eight chains with one ``scan_en``,
+from ``scan_in[c]`` to ``scan_out[c]``. ``scan_out[c]`` is the last element of chain c ANDed with scan
 mode, so it is 0 outside scan mode. A lockup latch (``sg13g2_dllrq_1``) sits wherever
 a chain passes from one clock or clock branch to another. It adds no shift cycle.
-The chains of layout run 35 are listed below, counted from ``grk_scan_chains.def``.
+The chains of layout runs 35 and 38, which are the same, are listed below, counted
+from ``grk_scan_chains.def``.
 
 .. list-table::
    :header-rows: 1
@@ -750,8 +750,8 @@ these outputs at each capture pulse. They are named ``*.u_port.rdata[i]``,
 ``*.u_port_a.rdata[i]`` and ``*.u_port_b.rdata[i]`` in the definition, and the
 tester must mask their bits in the unload. With more than one capture pulse the
 unknown values reach the logic that these registers feed, so the pattern generator
-must model all macro read outputs as unknown sources. No chain of layout run 35
-ends on such a register.
+must model all macro read outputs as unknown sources. No chain of layout runs 35
+and 38 ends on such a register.
 
 8.4 MBIST
 ---------
@@ -774,14 +774,14 @@ sections 7 and 8.
 A ``trst_n`` or a 0 written to MBIST_START aborts a run in progress, and so does a
 ``rst_n``. A run took 5,150 core cycles in the testbench on the RTL and 5,154 in the
 MBIST simulation of the final netlist (section 8.5), both in the whole sign-off run
-of commit 2ca8627 from a clean checkout. The count runs from the TAP write to the
+of commit e4b3a48. The count runs from the TAP write to the
 first register read that shows done, against a limit of 20,000.
 
 8.5 Netlist simulations
 -----------------------
 
 The simulations below ran in ``make checks`` of the whole sign-off run of commit
-2ca8627 from a clean checkout, after the sign-off command had ended. Each one runs
+e4b3a48, after the sign-off command had ended. Each one runs
 the netlist written from the final database, with the scan chains stitched, on the
 kit's functional cell models without cell delays.
 
@@ -838,3 +838,50 @@ The points below limit what the figures of these notes show.
   must ignore ``wgt_*`` while ``rst_n`` is low. The testbench's weight consumer
   keeps this contract: it holds ``wgt_ready`` low and takes no weight while
   ``rst_n`` is low (run record "Power recovery and release 1.2", section 9).
+
+10 Spare cells and metal-only changes
+=====================================
+
+10.1 Clusters
+-------------
+
+From release 1.3 the block holds 93 clusters of spare cells in its base layers,
+1,860 spares and 558 tie cells, whose mix, grid and bounds are given in the
+specification, section 10.4. Every standard cell lies within 250 um, in x plus y, of
+a cluster's centre, and the ingest logic, the weight stack, the control block and the
+lane band each have a cluster within 100 um of their ports. Every spare input but
+the diode's is tied low by the cluster's own ``sg13g2_tielo`` cells, every output is
+free, and no spare is on a scan chain or a clock net. The spares have no function,
+and they are in the final, hand-off and LVS netlists. The spare registers, latch and
+clock gate are not on a chain and not on the clock tree.
+
+.. include:: spare_clusters.rst
+
+10.2 Metal-only change procedure
+--------------------------------
+
+A change of function after release 1.3 starts from the routed database of the
+release commit, which a rebuild gives again byte for byte (its DEF's SHA-256 is in
+the run record "Spare cells and release 1.3"). It proceeds as follows.
+
+1. The new logic is mapped onto spares of the nearest cluster, within the 250 um
+   bound. A new register takes a spare ``sg13g2_sdfrbpq_1``. Where it joins a chain
+   at a change of clock branch, the cluster's ``sg13g2_dllrq_1`` is its lockup latch,
+   and a hold miss takes the ``sg13g2_dlygate4sd3_1``.
+2. Only wires and vias change. Each used input is taken off its tie net and
+   connected to its new net, and each used output is connected to its loads. No cell
+   is added, removed, moved or resized, and the tie cells stay in place.
+3. A long new connection to a small input can break the antenna rules, and the
+   change cannot add a diode. The connection then takes the cluster's
+   ``sg13g2_antennanp`` on the gate's net, or hops up a layer next to the gate.
+4. The router runs incrementally on the changed nets only: global routing from the
+   routed database, the new connections, removal of the old wires of every changed
+   net, then detailed routing and antenna repair.
+5. The change's own sign-off configuration has a ``[frozen]`` table whose start is
+   the database of release 1.3 and which keeps the base layers, the placement and
+   the ports (pins, pin order and outline). The used spares are named in its
+   exceptions with the reason.
+6. The hand-off views (GDS, netlist, Liberty, SPEF, SDC and LEF) are written again
+   from the changed database, and the change's record lists the spares that it
+   used, since the spare check reports them as connected.
+

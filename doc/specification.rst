@@ -934,7 +934,8 @@ lost.
 
 Every register but those clocked by ``tck`` is replaced by ``sg13g2_sdfrbpq_1`` and
 stitched into eight chains, with one ``scan_en`` for all and ``scan_in[c]`` and
-``scan_out[c]`` for chain c. The rules are the following.
+``scan_out[c]`` for chain c. The spare registers of section 10.4 are the exception:
+they are created after the stitch and join no chain. The rules are the following.
 
 * The chains are cut from one placement order and differ in length by one register at
   most. In run 35 the 8,740 registers outside the TAP form four chains of 1,093 and
@@ -1142,29 +1143,34 @@ the pulse builder each drive more. The tree drives each cluster of up to eight s
 with the kit's 2x buffer or inverter. A gate of the gating step adds a level on its
 branch: behind the lane, solution-stage and pulse-datapath gates it is a second gate
 in series, which the budget above allows only while the whole tree keeps within the
-skew limit. The figures of release 1.2 (layout run 35) are listed below, at the slow
-corner with the 5% late derate, over all registers, lockup latches and macro clock
+skew limit. The figures of releases 1.2 (layout run 35) and 1.3 (layout run 38) are
+listed below, at the slow corner with the 5% late derate, over all registers, lockup latches and macro clock
 ports, from ``make clock-insertion`` on the hand-off DEF and SPEF, and the largest
 gate from the clock tree stage's report. The four modes give the same figures, since
 no case analysis cuts a clock path.
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 25 25
+   :widths: 46 18 18 18
 
    * - Figure
      - Run 35
+     - Run 38
      - Limit
    * - Core insertion delay
      - 1.928 ns
+     - 1.915 ns
      - 3.0 ns
    * - Core skew
      - 0.343 ns
+     - 0.330 ns
      - 0.6 ns
    * - ``axi_aclk`` mean arrival against ``clk``
      - 0.073 ns
+     - 0.072 ns
      - within 0.30 ns
    * - Registers on the largest clock gate
+     - 430
      - 430
      - 512
 
@@ -1209,7 +1215,8 @@ as the floorplan reports it. The RTL is the one frozen at commit 67d2347.
      - 2,407.04 x 1,724.78 um
 
 The rows start on the site and row grid inside the margin, so the core holds
-4.060 mm2. Cell and macro area came to 52.1% of it on the final database, and the die
+4.060 mm2. Cell and macro area came to 52.1% of it on the final database of release
+1.2, and to 52.7% with the spare cells of release 1.3 (section 10.4), and the die
 is 1.396 times as wide as it is high. The die of 4,151,600 um2 is 1.2% smaller than
 that of releases 1.0 and 1.1 (2,420.96 x 1,736.12 um), whose netlist had 978,129 um2
 of standard cells. The floorplan of section 10.2 keeps its order, and its stacks and
@@ -1344,6 +1351,129 @@ south edge carries 132 pins: ``clk`` within 20 um of the centre channel's axis,
 ``rst_n`` within 60 um of it, and the register port, the TAP and scan along the rest
 of the edge. The north edge carries no signal. Signals route on Metal2 to Metal5,
 with east and west pins on Metal3 and south pins on Metal2.
+
+10.4 Spare cells
+----------------
+
+From release 1.3 the base layers hold spare cells, so that a later change of
+function can be made in the metal and via layers alone. The spares stand in
+clusters, and every cluster holds the cells below. The lockup latch, the delay cell
+and the diode serve a new register at a change of clock branch, a hold repair and a
+long new connection.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 10 56
+
+   * - Cell
+     - Count
+     - Use
+   * - ``sg13g2_inv_2``
+     - 2
+     - inversion
+   * - ``sg13g2_buf_4``
+     - 1
+     - drive of a long or loaded net
+   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - 2 each
+     - two-input logic
+   * - ``sg13g2_and2_1``, ``sg13g2_or2_1``, ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``,
+       ``sg13g2_xor2_1``, ``sg13g2_mux2_1``
+     - 1 each
+     - logic and selection
+   * - ``sg13g2_sdfrbpq_1``
+     - 2
+     - register, the chain register of section 8.1, so that it can join a chain
+   * - ``sg13g2_dllrq_1``
+     - 1
+     - lockup latch for a new register at a change of clock branch
+   * - ``sg13g2_slgcp_1``
+     - 1
+     - clock gate
+   * - ``sg13g2_dlygate4sd3_1``
+     - 1
+     - hold delay
+   * - ``sg13g2_antennanp``
+     - 1
+     - antenna diode, pin unconnected
+   * - ``sg13g2_tiehi``
+     - 1
+     - constant 1, output unconnected
+   * - ``sg13g2_tielo``
+     - 6
+     - ties of the cluster's inputs
+
+Every input of a spare but the diode's is tied low by one of the cluster's own six
+``sg13g2_tielo`` cells. A cluster has 43 such inputs, the clock, reset and gate pins
+included, and each tie cell drives at most 8 of them, the Liberty fanout limit. The
+registers and the latch are therefore held in reset with their clock or gate low, and
+the clock gate's output stays low. Spare outputs, the ``sg13g2_tiehi`` output and the
+diode's pin are left unconnected. The cells are named ``spare_<column>_<row>_<cell><n>``
+and their tie nets ``tie_spare_<column>_<row>_<n>``, so ``spare_*`` names the spares
+and their tie cells and nothing else. A cluster stands on four rows, 34.56 um wide and
+15.12 um high. Its spares cover 342.9 um2 and its tie cells 43.6 um2, 386.5 um2 in all.
+
+The clusters are placed on a grid over the core, so that every standard cell lies
+within 250 um, in x plus y, of a cluster's centre. The bound is the longest new
+connection that a change should need. On the fitted slow-corner wire values a 250 um
+connection is 0.30 kOhm and 42 fF, or 47 fF with sign-off's 1.12 capacitance factor,
+which slows a ``sg13g2_nand2_1`` from 0.11 ns to 0.46 ns, 5% of the 7.14 ns period.
+The cluster's ``sg13g2_buf_4`` drives such a net in 0.26 ns. The grid divides the core
+of 2,387.04 x 1,704.78 um into 12 columns and 8 rows, a pitch of 198.9 x 213.1 um,
+and its points are the centres of the parts. A cell in a part then lies at most
+206.0 um from its point, and 44 um are left for points that must move. A point on a
+macro or its halo, in a named channel (the west channel beside the banks, the centre
+channel and the corridor of section 10.2) or within 15 um of the core's edge, where
+the pin windows and port buffers lie, moves to the nearest legal place within half
+a pitch. The three points on the ingest stack have none and are dropped. Four
+clusters take the grid point nearest the ports of their unit instead, as listed
+below, and the design has 93 clusters. On the final database of layout run 38 the
+farthest cell lies 240.1 um from a cluster's centre.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 30 26 20
+
+   * - Unit
+     - Ports
+     - Cluster
+     - Distance
+   * - Ingest logic
+     - ``dsp_*`` on the west edge
+     - ``spare_0_4``
+     - 46.7 um
+   * - Weight stack
+     - ``wgt_*`` on the east edge
+     - ``spare_11_0``
+     - 47.0 um
+   * - Control block
+     - register port, TAP and scan pins on the south edge
+     - ``spare_4_0``
+     - 33.7 um
+   * - Lane band
+     - its south exit, the mouth of the centre channel at the south banks
+     - ``spare_8_2``
+     - 31.5 um
+
+Distances run from the cluster's centre to the nearest port of the unit, in x plus
+y, and are bounded by 100 um. The 93 clusters hold 1,860 spares and 558 tie cells,
+35,941 um2 in all. The spares are 2.43% of the design's 76,442 other standard cells,
+fillers not counted, against a required 1%.
+
+The outline of section 10.1 is sized from the synthesized netlist, which holds no
+spare, and its 10% growth is kept for repair, the clock tree and hold cells. The
+spares therefore raise utilization, from 52.1% in release 1.2 to 52.7% of the same
+core on the final database, within the floorplan check's band of 52% plus or minus
+2. The die, the core, the macros and every pin are those of release 1.2.
+
+The clusters are created after global placement, after the scan swap of the gating
+step and after the scan stitch, so no chain takes a spare. They are placed FIXED, and
+detailed placement legalizes the logic around them. The combinational spares, the
+tie cells and the tie nets are ``dont_touch``, so no repair, recovery or buffer
+removal sizes, removes or buffers them. The spare registers, latch and clock gate
+are not, because a ``dont_touch`` register stops the clock tree builder, and the
+project's spare check covers them. Every flow script that finds cells by master
+leaves ``spare_*`` out.
 
 11 Power grid and IR drop
 =========================
@@ -1496,8 +1626,9 @@ activity in place of the workload's, gave 25.2 mV on VDD and 18.4 mV on VSS (2.1
 decides.
 
 The sign-off check feeds each rail only at its six pins. With the pins of section
-11.2, release 1.2 drops 0.57% on VDD and 0.48% on VSS at the workload's power, so
-the chip's grid has 1.29% and 1.41% of the supply left at 1.25 times that power.
+11.2, release 1.3 drops 0.57% on VDD and 0.47% on VSS at the workload's power, so
+the chip's grid has 1.28% and 1.42% of the supply left at 1.25 times that power.
+Release 1.2 dropped 0.57% and 0.48%.
 
 11.4 Power
 ----------
@@ -1509,31 +1640,39 @@ release 1.1.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 34 22 22 22
 
    * - Class
      - Release 1.1
      - Release 1.2
+     - Release 1.3
    * - Clock network
      - 15.30 mW
      - 11.23 mW
+     - 11.16 mW
    * - Registers and latches
      - 33.22 mW
      - 27.68 mW
+     - 27.67 mW
    * - Combinational cells
      - 9.78 mW
      - 9.57 mW
+     - 9.45 mW
    * - SRAM macros
      - 6.15 mW
+     - 6.14 mW
      - 6.14 mW
    * - Total
      - 64.44 mW
      - 54.62 mW
+     - 54.43 mW
 
 Registers and latches draw 5.54 mW less and the clock network 4.07 mW less.
 Layout runs 33 and 34, which differ only in the clock tree's 2x leaf drivers
-(section 9), drew 57.26 and 54.50 mW. The MBIST run draws 38.28 mW, less than the
-workload.
+(section 9), drew 57.26 and 54.50 mW. In release 1.3 the 2,418 spare and tie cells
+draw 0.44 uW of leakage at the typical corner and nothing else, and the recovery
+stage's downsizing resized 3,298 cells, where it resized none in release 1.2. The MBIST run draws
+38.08 mW, less than the workload.
 
 12 Verification data
 ====================

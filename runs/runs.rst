@@ -25,7 +25,8 @@ that report extracts as sign-off does; before, it read a sixth of the resistance
 Their slack is that of the flow's constraints, which from run 33 on also time the
 reset bypass of scan mode, and in runs 33 and 34 the chain ends into ``scan_out``
 at one core period, which no mode of sign-off asks (record "Power recovery and
-release 1.2", section 3). The sign-off figures of run 35 are in that record.
+release 1.2", section 3). The sign-off figures of run 35 are in that record, and
+those of run 38 in the record "Spare cells and release 1.3".
 
 === ===================================== ========= ======== ========= ======= ========== ===== ==========
 Run Design and settings                   Stage     WNS (ns) TNS (ns)  Hold    Overflow   DRC   Area (um2)
@@ -87,4 +88,11 @@ Run Design and settings                   Stage     WNS (ns) TNS (ns)  Hold    O
 35  90078d9, as 34 with the false path,   GDS       -0.013   n/a       +0.058  1          0     2 113 583
     scan_out multicycle, register port
     plain, release 1.2
+36  9f058d3, routed stage of 35 again     GDS       -0.013   n/a       +0.058  n/a        0     n/a
+    with one loading script; DEF equal
+    to that of 35
+37  3b718bb and spare clusters, first     GDS       +0.184   n/a       +0.058  n/a        0     n/a
+    try: one grid point unplaced
+38  3a2e89f, 93 spare clusters,           GDS       +0.083   n/a       +0.057  n/a        0     2 138 812
+    release 1.3
 === ===================================== ========= ======== ========= ======= ========== ===== ==========
