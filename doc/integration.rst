@@ -27,9 +27,11 @@ enables and a clock tree with lighter leaves, which take the workload power from
 64.44 mW in release 1.1 to 54.43 mW in release 1.3 (specification, section 9), and
 the power-grid script's twelve supply pins at the die edge. The figures come from
 the whole sign-off run of commit e4b3a48 with ``make signoff``, which rebuilt the
-block and wrote the views, unless another source is named. The release run from a
-clean checkout is given in the run record "Spare cells and release 1.3". The
-project's own checks of the layout passed as well (section 8.5). Section 9 lists
+block and wrote the views, unless another source is named. The release run of
+commit c0fcf2a from a clean checkout gave the same figures and the same final DEF,
+and signed release 1.3 off with ``SIGNOFF PASS grk: 30 passed`` (run record "Spare
+cells and release 1.3", section 7). The project's own checks of the layout passed
+as well (section 8.5). Section 9 lists
 what the figures leave open.
 
 2 Views and corners

@@ -219,6 +219,37 @@ pin renamed to a design register's gave the miss. ``make views`` then passed on 
     spare-cell pins.
     0 misses, tolerance 5.0 ps
 
+The release run was made from a clean clone of commit c0fcf2a beside the lock,
+into an empty build folder: ``make signoff SIGNOFF_FLAGS=--release``, started at
+21:55 and ended at 23:05 (70 minutes), with exit 0::
+
+    PASS  lock         3 of 3 items passed, 1 s
+    PASS  gatesim      24 of 24 items passed, 739 s
+    PASS  lvs          14 of 14 items passed, 1959 s
+    PASS  drc          3 of 3 items passed, 2121 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS grk: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Every figure of its report equals that of the run of commit e4b3a48 but the RTL
+simulation's run time. The project's own checks passed on its layout with the same
+results as in the run before, the spare check and the read-back of the views (0
+misses) among them. The clean build reproduced the synthesized netlist and the
+final DEF of layout run 38 byte for byte:
+
+=========================== ================================================================
+File                        SHA-256
+=========================== ================================================================
+``grk/synth/grk.v``         d0f69efd3dfc6c5063e62826ec60da61cd984864798050cf7978c4e49c0c02d5
+``grk/final/grk.def``       5baf402c23c52da689e967df3c4ca8c027bbd0ea37851206d3012b3adf36f389
+``grk/final/grk.gds``       9e50ef23c011371c10ced06b5e5ca1a799a1707cf2f0ed5e5855eb8764329dfd
+=========================== ================================================================
+
+The GDS differs from that of the earlier build only in the write dates of the
+library and its 515 structures (``scripts/gds_compare.py``: 13,004,251 records, 0
+differing otherwise). The final DEF, and the routed database that the release
+commit rebuilds with it, is the start of any metal-only change. Commit c0fcf2a is
+tagged ``v1.3``.
+
 8 Before and after
 ==================
 
