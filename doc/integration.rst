@@ -885,5 +885,7 @@ the run record "Spare cells and release 1.3"). It proceeds as follows.
    exceptions with the reason.
 6. The hand-off views (GDS, netlist, Liberty, SPEF, SDC and LEF) are written again
    from the changed database, and the change's record lists the spares that it
-   used, since the spare check reports them as connected.
+   used, since the spare check reports them as connected. The flow's scripts leave
+   cells named ``spare_*`` out, so a used spare register or clock gate must be
+   checked by the change itself, on its chain and its clock.
 

@@ -315,3 +315,9 @@ The points below were not checked, or rest on less than a full check.
   in which they stay held; their tie nets are checked from the DEF alone.
 * The first run of the spare check on run 37's final layout was not made; it ran on
   that run's placed DEF, and on the final DEF of run 38.
+* The scripts leave spares out by name. A spare that a later change puts to use
+  keeps its ``spare_*`` name, so the chain check, the clock report's gate count and
+  the proofs' netlist copies would still leave it out; such a change must check its
+  used spares itself.
+* The reset simulation of ``make checks`` runs on the RTL, as in release 1.2; the
+  scan, capture, MBIST and TAP simulations run on the final netlist.
