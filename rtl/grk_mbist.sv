@@ -20,7 +20,11 @@ module grk_mbist (
   output logic                       mbist_done,
   output logic                       mbist_pass,
   output logic                       mbist_failed,
-  output logic [3:0]                 mbist_index
+  output logic [3:0]                 mbist_index,
+
+  output logic                       status_pass,
+  output logic                       status_failed,
+  output logic [3:0]                 status_index
 );
 
   // ==========================================================================
@@ -76,6 +80,7 @@ module grk_mbist (
   logic [7:0] addr_q;
   logic       data_q;
   logic       clear_q;
+  logic       result_valid;
 
   // ==========================================================================
   // Request synchronizer
@@ -321,16 +326,13 @@ module grk_mbist (
   // Result
   // ==========================================================================
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      mbist_pass   <= 1'b0;
-      mbist_failed <= 1'b0;
-      mbist_index  <= 4'd0;
-    end else if (state == HOLD) begin
-      mbist_pass   <= 1'b0;
-      mbist_failed <= 1'b0;
-      mbist_index  <= 4'd0;
-    end else if (state == CLOSE && !aborted) begin
+  // The result registers change only at the end of a passed or failed run,
+  // one cycle before done rises. Neither a core reset nor the start of a run
+  // changes them, so that the TAP, whose copy of done falls two tck edges
+  // after done, never captures them under that copy while they change. They
+  // have no reset: done qualifies them.
+  always_ff @(posedge clk) begin
+    if (state == CLOSE && !aborted) begin
       mbist_pass   <= (mbist_fail == '0);
       mbist_failed <= (mbist_fail != '0);
       mbist_index  <= 4'd0;
@@ -341,6 +343,22 @@ module grk_mbist (
       end
     end
   end
+
+  // The register file reads the result from the end of the run until a core
+  // reset or the start of the next run, and 0 otherwise.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      result_valid <= 1'b0;
+    end else if (state == HOLD) begin
+      result_valid <= 1'b0;
+    end else if (state == CLOSE && !aborted) begin
+      result_valid <= 1'b1;
+    end
+  end
+
+  assign status_pass   = mbist_pass & result_valid;
+  assign status_failed = mbist_failed & result_valid;
+  assign status_index  = mbist_index & {4{result_valid}};
 
   // Done leaves from a register, since the TAP synchronizes it into tck.
   always_ff @(posedge clk or negedge rst_n) begin

@@ -164,8 +164,13 @@ module grk_tap (
 
   assign start_write = (state == UPDATE_DR) & select_start;
 
+  // Both clear at the edge that enters Test-Logic-Reset through TMS, as
+  // trst_n clears them, so that a tck stopped in that state leaves them 0.
   always_ff @(posedge tck or negedge trst_n) begin
     if (!trst_n) begin
+      mbist_request <= 1'b0;
+      scan_mode     <= 1'b0;
+    end else if (state_next == TEST_LOGIC_RESET) begin
       mbist_request <= 1'b0;
       scan_mode     <= 1'b0;
     end else if (state == UPDATE_DR) begin
@@ -195,6 +200,8 @@ module grk_tap (
   // low, so that a second run never reports the first run's flag.
   always_ff @(posedge tck or negedge trst_n) begin
     if (!trst_n) begin
+      done_blocked <= 1'b0;
+    end else if (state_next == TEST_LOGIC_RESET) begin
       done_blocked <= 1'b0;
     end else if (start_write && dr_shift[0] && !mbist_request) begin
       done_blocked <= 1'b1;

@@ -171,6 +171,9 @@ module grk_top
   logic                                  mbist_pass;
   logic                                  mbist_failed;
   logic [3:0]                            mbist_index;
+  logic                                  status_pass;
+  logic                                  status_failed;
+  logic [3:0]                            status_index;
 
   // ==========================================================================
   // Datapath, west to east
@@ -369,7 +372,10 @@ module grk_top
     .mbist_done    (mbist_done),
     .mbist_pass    (mbist_pass),
     .mbist_failed  (mbist_failed),
-    .mbist_index   (mbist_index)
+    .mbist_index   (mbist_index),
+    .status_pass   (status_pass),
+    .status_failed (status_failed),
+    .status_index  (status_index)
   );
 
   grk_axi_regs u_axi_regs (
@@ -405,9 +411,9 @@ module grk_top
     .update_count    (update_count),
     .update_cycles   (update_cycles),
     .mbist_done      (mbist_done),
-    .mbist_pass      (mbist_pass),
-    .mbist_failed    (mbist_failed),
-    .mbist_index     (mbist_index),
+    .mbist_pass      (status_pass),
+    .mbist_failed    (status_failed),
+    .mbist_index     (status_index),
     .tbl_wr_req      (tbl_wr_req),
     .tbl_wr_addr     (tbl_wr_addr),
     .tbl_wr_data     (tbl_wr_data),

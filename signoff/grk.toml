@@ -87,7 +87,7 @@ reason = "MBIST done level from the core, two flops in the TAP"
 [[crossing]]
 scheme = "qualified"
 from   = ["u_mbist.mbist_failed", "u_mbist.mbist_index", "u_mbist.mbist_pass"]
-reason = "MBIST result held while done is high, captured by the TAP only with the synchronized done"
+reason = "MBIST result, written only at the end of a run, a cycle before done rises, and kept through a core reset and a run start; the TAP captures it only with its synchronized done, which lags done by two tck edges, while a run takes over 5,100 clk cycles from done falling to the next write"
 
 # ----------------------------------------------------------------------------
 # Structure
