@@ -168,8 +168,10 @@ module grk_scan_tb;
 
   // The last register of each chain is read by its netlist name, taken from
   // the chain definition, so scan_out at the strobe is compared with the
-  // register itself and not with an earlier sample of scan_out.
+  // register itself and not with an earlier sample of scan_out. read_end
+  // marks the chains whose last register sits at an SRAM read pin.
   logic [CHAINS-1:0] chain_end;
+  logic [CHAINS-1:0] read_end;
   logic [CHAINS-1:0] prior_end;
   logic [CHAINS-1:0] held;
   logic [CHAINS-1:0] changed;
@@ -183,7 +185,7 @@ module grk_scan_tb;
   int                capture_errors;
   int                exit_errors = 0;
 
-  grk_scan_ends u_ends (.last_q(chain_end));
+  grk_scan_ends u_ends (.last_q(chain_end), .read_end(read_end));
 
   // Changes in the time step of the capture edge are the capture itself
   always @(scan_out or chain_end) begin
@@ -298,11 +300,16 @@ module grk_scan_tb;
     unknown_ends = 0;
     for (int c = 0; c < CHAINS; c++) begin
       toggled += (held[c] !== prior_end[c]);
-      // A register at a macro read pin captures the held output of a disabled
-      // macro, which is unknown after power-up, so an unknown end is allowed
-      // and must then be strobed as unknown.
+      // A register at an SRAM read pin captures the held output of a disabled
+      // macro, which is unknown after power-up, so only such a chain may end
+      // unknown. It must then be strobed as unknown.
       if (held[c] !== 1'b0 && held[c] !== 1'b1) begin
         unknown_ends++;
+        if (!read_end[c]) begin
+          capture_errors++;
+          $error("scan-sim: capture FAIL, chain %0d ends in %b after capture, and its last register is not at an SRAM read pin",
+                 c, held[c]);
+        end
       end
       if (first_strobe[c] !== held[c]) begin
         capture_errors++;
@@ -324,7 +331,7 @@ module grk_scan_tb;
       $error("scan-sim: capture FAIL, %0d capture edges seen, 2 given", capture_edges);
     end
     if (capture_errors == 0) begin
-      $display("scan-sim: capture PASS, %0d chains, first strobe %.2f ns (%.2f core periods) after capture, %0d strobes checked, %0d chain ends changed by the capture edge, %0d unknown",
+      $display("scan-sim: capture PASS, %0d chains, first strobe %.2f ns (%.2f core periods) after capture, %0d strobes checked, %0d chain ends changed by the capture edge, %0d unknown at SRAM read pins",
                CHAINS, first_delay, first_delay / CORE_PERIOD, strobes, toggled, unknown_ends);
     end
   endtask
