@@ -52,7 +52,8 @@ SCAN_SIM_ARGS ?=
 
 # The netlist and the chain definition come from one database, and the chain
 # lengths from that definition.
-# The bench reads the last register of each chain by its name in the definition.
+# The bench reads the last register of each chain by its name in the definition,
+# and takes from the netlist export which chain ends sit at SRAM read pins.
 scan-sim:
 	@test -f $(SIM_ODB) || { echo "scan-sim: $(SIM_ODB) is missing, run make place first"; exit 1; }
 	mkdir -p $(SIM_DIR)/scan
@@ -67,11 +68,14 @@ scan-sim:
 	echo "scan-sim: $$lengths"; \
 	printf '%s\n' -DFUNCTIONAL -nospecify +incdir+tests/netlist $(CELL_MODELS) $(SRAM_MODELS) \
 	  $(SIM_DIR)/scan/grk_top.v tests/netlist/grk_scan_tb.sv > $(SIM_DIR)/scan/files.f; \
-	awk '/^ *- chain_/ { c = substr($$2, 7) } /\( IN / { last[c] = $$1 } \
-	  END { print "module grk_scan_ends (output logic [7:0] last_q);"; \
+	sed 's/^/scan-sim: SRAM read pin at the end of chain /' $(SIM_DIR)/scan/grk_scan_read_ends.txt; \
+	awk 'FILENAME ~ /read_ends/ { read[$$1] = 1; next } \
+	  /^ *- chain_/ { c = substr($$2, 7) } /\( IN / { last[c] = $$1 } \
+	  END { print "module grk_scan_ends (output logic [7:0] last_q, output logic [7:0] read_end);"; \
 	  for (c = 0; c < 8; c++) { name = last[c]; gsub(/\\/, "", name); \
-	  printf "  assign last_q[%d] = grk_scan_tb.u_dut.\\%s .Q;\n", c, name } print "endmodule" }' \
-	  $(SIM_DIR)/scan/grk_scan_chains.def > $(SIM_DIR)/scan/grk_scan_ends.sv; \
+	  printf "  assign last_q[%d] = grk_scan_tb.u_dut.\\%s .Q;\n", c, name; \
+	  printf "  assign read_end[%d] = 1'"'"'b%d;\n", c, (c in read) } print "endmodule" }' \
+	  $(SIM_DIR)/scan/grk_scan_read_ends.txt $(SIM_DIR)/scan/grk_scan_chains.def > $(SIM_DIR)/scan/grk_scan_ends.sv; \
 	echo $(SIM_DIR)/scan/grk_scan_ends.sv >> $(SIM_DIR)/scan/files.f; \
 	$(POPPY) sim -f $(SIM_DIR)/scan/files.f --top grk_scan_tb --seed $(SIM_SEED) \
 	  --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) --cache $(SIM_DIR)/scan/cache \
@@ -98,7 +102,8 @@ MBIST_SIM_ARGS := +mbist_expect=$(MBIST_EXPECT) \
                   +mbist_fault_address=$(word 2,$(MBIST_FAULT)) +mbist_fault_bit=$(word 3,$(MBIST_FAULT)) \
                   +mbist_fault_value=$(or $(word 4,$(MBIST_FAULT)),1))
 
-# The netlist export also writes a chain definition, which this run ignores.
+# The netlist export also writes a chain definition and its list of chain
+# ends at SRAM read pins, which this run ignores.
 mbist-sim:
 	@test -f $(SIM_ODB) || { echo "mbist-sim: $(SIM_ODB) is missing, run make place first"; exit 1; }
 	mkdir -p $(SIM_DIR)/mbist
