@@ -8,6 +8,7 @@ import sys
 
 NEIGHBOURS = 10
 BUCKET = 40.0
+BRANCH_PENALTY = 100.0
 
 
 def distance(p, q):
@@ -19,10 +20,11 @@ def distance(p, q):
 # ============================================================================
 
 class Buckets:
-    def __init__(self, points):
+    def __init__(self, points, members=None):
         self.points = points
         self.cells = {}
-        for index, (x, y) in enumerate(points):
+        for index in range(len(points)) if members is None else members:
+            x, y = points[index]
             self.cells.setdefault((int(x // BUCKET), int(y // BUCKET)), []).append(index)
 
     # The k points nearest to (x, y), out of those in alive when it is given.
@@ -48,26 +50,43 @@ class Buckets:
 
 
 # ============================================================================
-# Path through one branch
+# Walk over all registers
 # ============================================================================
 
-def nearest_path(points, start):
-    buckets = Buckets(points)
+# Each step goes to the nearest register left, where a register of another
+# clock branch counts BRANCH_PENALTY further away than it lies. A change of
+# branch needs a lockup latch, so the walk changes branch only where that
+# saves more than the penalty.
+def nearest_path(points, branches, start):
+    everyone = Buckets(points)
+    members = {}
+    for index, branch in enumerate(branches):
+        members.setdefault(branch, []).append(index)
+    own = {branch: Buckets(points, indices) for branch, indices in members.items()}
+    left = {branch: len(indices) for branch, indices in members.items()}
     alive = set(range(len(points)))
     alive.discard(start)
+    left[branches[start]] -= 1
     path = [start]
     while alive:
-        x, y = points[path[-1]]
-        step = buckets.nearest(x, y, 1, alive)[0]
+        here = path[-1]
+        x, y = points[here]
+        step = everyone.nearest(x, y, 1, alive)[0]
+        if branches[step] != branches[here] and left[branches[here]]:
+            same = own[branches[here]].nearest(x, y, 1, alive)[0]
+            if distance(points[same], (x, y)) <= distance(points[step], (x, y)) + BRANCH_PENALTY:
+                step = same
         alive.discard(step)
+        left[branches[step]] -= 1
         path.append(step)
     return path
 
 
-# 2-opt on an open path, with the first point held in place. A move joins a
-# point to one of its nearest neighbours, through its successor edge or its
-# predecessor edge, and reverses the section between.
-def two_opt(points, path):
+# 2-opt on an open path, with the first point held in place, under the same
+# measure as the walk. A move joins a point to one of its nearest neighbours,
+# through its successor edge or its predecessor edge, and reverses the
+# section between.
+def two_opt(points, branches, path):
     count = len(path)
     if count < 4:
         return path
@@ -78,7 +97,8 @@ def two_opt(points, path):
         where[index] = position
 
     def gap(u, v):
-        return distance(points[u], points[v])
+        penalty = BRANCH_PENALTY if branches[u] != branches[v] else 0.0
+        return distance(points[u], points[v]) + penalty
 
     def reverse(low, high):
         path[low:high + 1] = path[low:high + 1][::-1]
@@ -129,37 +149,17 @@ def two_opt(points, path):
 
 
 # ============================================================================
-# Order of all branches
+# Order
 # ============================================================================
 
-# Branches follow each other, each entered at its register nearest to the end
-# of the last, so that the order changes branch, and a chain needs a lockup
-# latch, only between branches. The first branch holds the southernmost
-# register, next to the scan ports.
+# The walk starts at the southernmost register, next to the scan ports.
 def order(registers):
-    branches = {}
-    for name, branch, x, y in registers:
-        branches.setdefault(branch, []).append((name, (x, y)))
-    for members in branches.values():
-        members.sort()
-
-    result = []
-    here = None
-    remaining = sorted(branches)
-    while remaining:
-        if here is None:
-            key = lambda item: (item[1][1], item[1][0], item[0])
-        else:
-            key = lambda item: (distance(item[1], here), item[0])
-        branch = min(remaining, key=lambda name: min(key(item) for item in branches[name]))
-        members = branches[branch]
-        points = [point for _, point in members]
-        start = min(range(len(members)), key=lambda index: key(members[index]))
-        path = two_opt(points, nearest_path(points, start))
-        result.extend(members[index][0] for index in path)
-        here = points[path[-1]]
-        remaining.remove(branch)
-    return result
+    names = [name for name, _, _, _ in registers]
+    branches = [branch for _, branch, _, _ in registers]
+    points = [(x, y) for _, _, x, y in registers]
+    start = min(range(len(registers)), key=lambda index: (points[index][1], points[index][0], names[index]))
+    path = two_opt(points, branches, nearest_path(points, branches, start))
+    return [names[index] for index in path]
 
 
 def main():
@@ -173,9 +173,11 @@ def main():
     with open(sys.argv[2], "w") as output:
         output.write("\n".join(names) + "\n")
     points = {name: (x, y) for name, _, x, y in registers}
+    branch_of = {name: branch for name, branch, _, _ in registers}
     length = sum(distance(points[names[k]], points[names[k + 1]]) for k in range(len(names) - 1))
-    print("scan_order: %d registers, %.0f um between neighbours, %.1f um mean" %
-          (len(names), length, length / max(1, len(names) - 1)))
+    changes = sum(branch_of[names[k]] != branch_of[names[k + 1]] for k in range(len(names) - 1))
+    print("scan_order: %d registers, %.0f um between neighbours, %.1f um mean, %d branch changes" %
+          (len(names), length, length / max(1, len(names) - 1), changes))
 
 
 if __name__ == "__main__":

@@ -200,12 +200,72 @@ if {[llength $order] != [llength $registers]} {
 
 # Chains are cut from the one order, so their lengths differ by one at most.
 set total [llength $order]
-set chains {}
+set pieces {}
 set first 0
 for {set c 0} {$c < $chain_count} {incr c} {
     set length [expr {$total / $chain_count + ($c < $total % $chain_count)}]
-    set chain [lrange $order $first [expr {$first + $length - 1}]]
+    lappend pieces [lrange $order $first [expr {$first + $length - 1}]]
     incr first $length
+}
+
+# Each piece goes to the port pair, and runs in the direction, that brings
+# its ends nearest to the scan_in and scan_out pins, by a search over the
+# subsets of ports already taken.
+proc ::scan_gap {inst point} {
+    lassign [$inst getLocation] x y
+    expr {abs($x - [lindex $point 0]) + abs($y - [lindex $point 1])}
+}
+set inputs {}
+set outputs {}
+for {set c 0} {$c < $chain_count} {incr c} {
+    lappend inputs [lrange [[$block findBTerm "scan_in\[$c\]"] getFirstPinLocation] 1 2]
+    lappend outputs [lrange [[$block findBTerm "scan_out\[$c\]"] getFirstPinLocation] 1 2]
+}
+set costs {}
+foreach piece $pieces {
+    set head [lindex $piece 0]
+    set tail [lindex $piece end]
+    set row {}
+    for {set c 0} {$c < $chain_count} {incr c} {
+        set forward [expr {[::scan_gap $head [lindex $inputs $c]] + [::scan_gap $tail [lindex $outputs $c]]}]
+        set backward [expr {[::scan_gap $tail [lindex $inputs $c]] + [::scan_gap $head [lindex $outputs $c]]}]
+        lappend row [list [expr {min($forward, $backward)}] [expr {$backward < $forward}]]
+    }
+    lappend costs $row
+}
+set best [dict create 0 [list 0 {}]]
+for {set p 0} {$p < $chain_count} {incr p} {
+    set next [dict create]
+    dict for {taken entry} $best {
+        lassign $entry cost ports
+        for {set c 0} {$c < $chain_count} {incr c} {
+            if {$taken & (1 << $c)} {
+                continue
+            }
+            set mask [expr {$taken | (1 << $c)}]
+            set sum [expr {$cost + [lindex $costs $p $c 0]}]
+            if {![dict exists $next $mask] || $sum < [lindex [dict get $next $mask] 0]} {
+                dict set next $mask [list $sum [concat $ports $c]]
+            }
+        }
+    }
+    set best $next
+}
+lassign [dict get $best [expr {(1 << $chain_count) - 1}]] port_gap assignment
+set by_port [lrepeat $chain_count {}]
+for {set p 0} {$p < $chain_count} {incr p} {
+    set port [lindex $assignment $p]
+    set piece [lindex $pieces $p]
+    if {[lindex $costs $p $port 1]} {
+        set piece [lreverse $piece]
+    }
+    lset by_port $port $piece
+}
+puts [format "scan_stitch: chain ends %.0f um from their scan ports in all" [expr {double($port_gap) / $units}]]
+
+set chains {}
+for {set c 0} {$c < $chain_count} {incr c} {
+    set chain [lindex $by_port $c]
 
     # No chain ends on the first stage of a synchronizer, whose output must
     # reach only its second stage.
