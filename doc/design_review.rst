@@ -548,3 +548,62 @@ run record "Spare cells and release 1.3" holds the runs named in the last column
        connection.
      - the spare check's count item, and the procedure in the integration notes,
        section 10.2
+
+8 Findings after release 1.3
+============================
+
+The findings below were raised on the RTL and the checks of release 1.3 and are
+repaired in release 1.4, a new layout. The run record "TAP and MBIST status repair,
+scan checks and release 1.4" holds the runs named in the last column.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR30
+     - Test-Logic-Reset reached through ``tms`` left the MBIST request and the
+       scan-mode flop as they were, so a run went on, MBIST_START and SCAN_MODE
+       still read 1, and scan mode kept every clock gate open and every SRAM off.
+     - serious
+     - The edge that enters Test-Logic-Reset clears the request, the scan-mode flop
+       and the done block, as ``trst_n`` does.
+     - ``test=tap`` (Test-Logic-Reset from several states, with a run in progress,
+       after a finished run, with the clocks stopped and with ``tck`` stopped in
+       Test-Logic-Reset), failing on the RTL of release 1.3
+   * - DR31
+     - A core reset between the ``tck`` edge that enters Capture-DR and the capture
+       edge cleared the MBIST result under the TAP's copy of done, which captured
+       done with neither pass nor fail (0x01). A run started by a request left at 1
+       cleared the result again.
+     - serious
+     - The result registers change only at the end of a run, a cycle before done
+       rises, and neither a core reset nor a run start changes them. The register
+       port reads them through a valid flag with the old clearing.
+     - ``test=mbist_abort`` (a reset at 18 offsets around the Capture-DR edge, with
+       ``tck`` stopped in Capture-DR, and captures through the next run), failing on
+       the RTL of release 1.3
+   * - DR32
+     - The scan wirelength figure counted only nets with a scan pin among their
+       loads, so the scan-enable tree between its buffers, buffered scan inputs and
+       the scan-out paths were left out, and the 7.11% of release 1.3 was a lower
+       bound.
+     - serious
+     - The figure counts every net of the scan-enable, scan-in and scan-mode repeater
+       trees, the scan-out paths and the repeater branches on scan paths. The scan
+       order is now one walk over all clock branches with a change of branch
+       counted 100 um longer, and each chain's ends face its ports.
+     - ``scripts/scan_wirelength.py``, failing on a layout of the old order (8.06%),
+       and passing on the final layout
+   * - DR33
+     - The capture simulation allowed an unknown chain end on up to seven chains,
+       whose strobe and hold checks then compared unknown with unknown.
+     - minor
+     - An unknown end is allowed only on a chain whose last register is fed by an
+       SRAM read output, as the netlist export finds it.
+     - ``make scan-sim``, failing on a netlist copy with one chain end forced
+       unknown, and passing on the final netlist

@@ -736,7 +736,8 @@ follows them.
 #. Raise ``scan_en`` and unload. Each strobe of ``scan_out`` must come at least
    five core periods (35.7 ns) after the last capture edge.
 #. To leave scan mode, stop ``clk`` and ``axi_aclk``, then write 0 to SCAN_MODE or
-   assert ``trst_n``. Reset the core and the register file through ``rst_n`` and
+   take the TAP to Test-Logic-Reset (``trst_n``, or ``tms`` at 1 on five ``tck``
+   edges). Reset the core and the register file through ``rst_n`` and
    ``axi_aresetn`` before functional use, since the patterns leave the registers
    in an arbitrary state.
 
@@ -773,8 +774,9 @@ sections 7 and 8.
 #. Reload the pulse table and set CTRL.table_valid before the next update, because
    the run clears the table's valid flag and the slot history.
 
-A ``trst_n`` or a 0 written to MBIST_START aborts a run in progress, and so does a
-``rst_n``. A run took 5,150 core cycles in the testbench on the RTL and 5,154 in the
+A ``trst_n``, Test-Logic-Reset through ``tms`` or a 0 written to MBIST_START aborts
+a run in progress, and so does a ``rst_n``. A request still at 1 when the core leaves
+reset starts a new run. A run took 5,150 core cycles in the testbench on the RTL and 5,154 in the
 MBIST simulation of the final netlist (section 8.5), both in the whole sign-off run
 of commit e4b3a48. The count runs from the TAP write to the
 first register read that shows done, against a limit of 20,000.

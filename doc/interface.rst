@@ -79,7 +79,8 @@ asynchronously and is released without a synchronizer.
    * - ``trst_n``
      - TAP
      - The TAP is in Test-Logic-Reset with IDCODE selected, the MBIST request and
-       the scan-mode flop are 0, ``tdo`` is 0.
+       the scan-mode flop are 0, ``tdo`` is 0. Test-Logic-Reset reached through
+       ``tms`` has the same effect.
      - An MBIST run in progress is aborted. The table is then invalid.
 
 3 Ports
@@ -267,9 +268,11 @@ power.
 
 A path is present on an antenna when its record for that antenna arrived; its gain on
 the other antenna is then 0. A path's delay is the last one received for it. A finger
-is present when its record arrived. Bits not listed must be 0 and are ignored. A
-reserved kind, a path index of 6 or 7, or a finger index above 27 is accepted and
-ignored, and sets STATUS.record_error.
+is present when its record arrived. Where a set repeats the record of a path on one
+antenna, a finger or a carrier's noise floor, the last one received counts. Bits not
+listed must be 0 and are ignored. A reserved kind, a path index of 6 or 7, or a
+finger index above 27 is accepted and ignored, except that its last bit closes the
+set, and sets STATUS.record_error.
 
 After the record with ``last`` is accepted, ``path_ready`` stays 0 until the pulse
 builder has read the whole set, and it is also 0 while an update runs. The next
@@ -286,14 +289,15 @@ pilot symbol, and the despread carrying ``dsp_last`` completes the carrier's slo
 block keeps three slots of each carrier: the slot being written and the two most
 recently completed ones. The net response of an update is taken from the two
 completed slots at the update start. A finger not delivered in a symbol counts as 0.
-A finger above 27 or a symbol above 9 is accepted and dropped, and sets
-STATUS.despread_error.
+A despread repeated for a finger and symbol of a slot replaces the earlier one. A
+finger above 27 or a symbol above 9 is accepted and dropped, except that its
+``dsp_last`` completes the slot, and sets STATUS.despread_error.
 
 ``dsp_ready`` is 1 at all times outside reset and MBIST, except in three cases: for
 a cycle while a previous write is completing, for about 40 cycles after a despread
 with ``dsp_last`` while the carrier's next slot is cleared, and while a despread
-would overwrite a slot that is being read for an update start (at most 300 cycles
-after the start).
+would overwrite a slot that is being read for an update start (section 6.4). Slots are cleared one at a time, so ``dsp_ready`` can stay 0 about
+40 cycles for each completed slot not yet cleared.
 
 6 Ordering rules
 ================
@@ -315,8 +319,9 @@ either core cycle of that register-port cycle is kept.
 An update starts only with a complete parameter set, CTRL.enable at 1, no update
 running, no MBIST run granted and a free weight bank. Two banks alternate: one can
 be streamed out while the other receives the next update. A bank is free again once
-its 56th weight has been accepted. A weight consumer that stops therefore stops the
-second following update from starting, and nothing is lost or reordered.
+its 56th weight has left it for the output stage, which holds up to four weights. A
+weight consumer that stops before it has taken 52 weights of a bank therefore stops
+the second following update from starting, and nothing is lost or reordered.
 
 6.3 Pulse-table writes
 ----------------------
@@ -330,7 +335,16 @@ write waits uses the table as it was before the write.
 ----------------------
 
 The slot after the third wraps onto the oldest slot. If that slot is being read for
-an update start, ``dsp_ready`` drops until the read has passed it.
+an update start, ``dsp_ready`` drops until the read has passed it. With no other
+despread during the read, carrier 0's oldest slot is released 396 cycles after the
+update start and carrier 1's 788 cycles after it, or 823 when carrier 0's next slot
+is cleared meanwhile. The waiting despread is taken 38 cycles after the release. Each
+despread taken during the read delays the release by up to 2 cycles and each slot
+clear by 35, and a slot clear pending at the start delays the read by up to 37.
+With despreads at the specified rate (one pilot symbol of each carrier every 9,333
+cycles) the port therefore takes despreads again at most 1,010 cycles after the
+update start. Faster despread traffic lengthens the wait by up to 2 cycles a
+despread.
 
 6.5 Covariance bank ports
 -------------------------
@@ -345,7 +359,8 @@ An MBIST request waits for the end of the update in progress and until both weig
 banks have been streamed out, so no weight is lost and ``wgt_valid`` is never
 withdrawn. A stopped weight consumer therefore holds off MBIST too. No update starts
 while the request waits. The run then holds ``dsp_ready``, ``path_ready`` and
-``wgt_valid`` at 0. Afterwards the slot history is empty and CTRL.table_valid is 0.
+``wgt_valid`` at 0. A parameter set partly received when the run is granted is kept.
+Afterwards the slot history is empty and CTRL.table_valid is 0.
 
 7 Registers
 ===========
@@ -354,7 +369,8 @@ The register port is AXI4-Lite, 32 bits, with a 12-bit byte address. ``wstrb`` i
 ignored: every write writes the whole register, except that a write with ``wstrb``
 of 0 writes nothing. The responses are OKAY (0) and SLVERR (2). An unmapped address,
 a write to a read-only register and a read of the table window return SLVERR, with
-read data 0. The map is given below.
+read data 0. An address that is not a multiple of 4 is unmapped. Bits not listed
+read 0 and ignore writes. The map is given below.
 
 .. list-table::
    :header-rows: 1
@@ -376,7 +392,9 @@ read data 0. The map is given below.
    * - 0x008
      - STATUS
      - RO, W1C
-     - [0] busy, [1] core_in_reset, [2] mbist_active; sticky, write 1 to clear:
+     - [0] busy: 1 from the acceptance of a set's last record until its last weight
+       is accepted or the set is refused. [1] core_in_reset, [2] mbist_active;
+       sticky, write 1 to clear:
        [3] clamp, [4] refused, [5] record_error, [6] despread_error,
        [7] history_short
    * - 0x00C
@@ -394,12 +412,14 @@ read data 0. The map is given below.
    * - 0x018
      - UPDATE_CYCLES
      - RO
-     - [15:0] cycles of the last update, from the last record accepted to the last
-       weight accepted, saturating
+     - [15:0] cycles of the last update, the number of ``clk`` cycles from the edge
+       that accepts the last record to the edge that accepts the last weight,
+       saturating
    * - 0x01C
      - MBIST_STATUS
      - RO
-     - [0] done, [1] pass, [2] fail, [7:4] first failing macro (section 8)
+     - [0] done, [1] pass, [2] fail, [7:4] first failing macro, 0 when the run
+       passes (section 8)
    * - 0x800 to 0xBFC
      - TABLE
      - WO
@@ -412,7 +432,9 @@ STATUS.refused is set and no weights are produced.
 ===============
 
 The TAP follows IEEE 1149.1 with a 4-bit instruction register that captures 0b0001.
-The instructions are listed below; every other code selects BYPASS.
+Test-Logic-Reset, whether reached through ``trst_n`` or through ``tms`` at 1 on five
+rising ``tck`` edges, clears the MBIST request and the scan-mode flop. The
+instructions are listed below, and every other code selects BYPASS.
 
 .. list-table::
    :header-rows: 1
@@ -434,16 +456,20 @@ The instructions are listed below; every other code selects BYPASS.
      - 1 bit, read and write: the scan-mode flop
    * - 0b1010
      - MBIST_STATUS
-     - 8 bits, read only: [0] done, [1] pass, [2] fail, [6:3] first failing macro
+     - 8 bits, read only: [0] done, [1] pass, [2] fail, [6:3] first failing macro,
+       0 when the run passes
 
 A rising edge of the MBIST request starts a run once no update is running and both
 weight banks have been streamed out (section 6.6). A falling edge aborts a run in
 progress. Done stays 1 while the request stays 1 after
-the run. A write of 1 to MBIST_START that raises the request makes the TAP's done
+the run. A core reset clears the core's record of a finished run, so a request at 1
+when the core leaves reset starts a run. A write of 1 to MBIST_START that raises the request makes the TAP's done
 read 0 until the core's done has been seen low, so a second run never shows the first
 one's flag. A write of 1 over a request already at 1 starts nothing and leaves done
 as it is. Pass, fail and
-the macro index are valid when done is 1. The macro indices are: I0 to I3 0 to 3, P0
+the macro index are valid when done is 1. The TAP's done follows the core's done by up
+to two ``tck`` periods, so after a core reset the TAP can still read done with the
+last run's result in that time. The macro indices are: I0 to I3 0 to 3, P0
 4, P1 5, V0 6, V1 7, C0 to C3 8 to 11, W0 12, W1 13. The macro enable rule of the
 SRAM datasheet holds on start, end and abort: ``BIST_EN`` changes only in a cycle with
 ``MEN`` and ``BIST_MEN`` at 0 and with both at 0 in the cycles before and after.

@@ -175,6 +175,8 @@ Ataraxy-GRK interface, section 4 Path records. The semantics are as follows.
   arrived.
 * The noise floor N0 of a carrier is unsigned, in units of 2^-16 of the power of a
   full-scale gain. A carrier without a noise record has N0 = 0.
+* Where a set repeats the record of a path on one antenna, a finger or a carrier's
+  noise floor, the last one received counts.
 * The record with ``last`` closes the parameter set of both carriers. The set is
   emptied when an update takes it or when a refused update drops it.
 
@@ -197,9 +199,10 @@ amplitude) and the noise floor, and h is the net response in despread LSBs. Sect
 --------------------------
 
 An update starts when all of the following hold: a complete parameter set is
-pending, CTRL.enable is 1, no update is running, a weight bank is free, and no MBIST
-run is requested or granted. A pending MBIST request takes precedence over a waiting
-parameter set. If CTRL.table_valid is 0 when the other conditions hold, the update is
+pending, CTRL.enable is 1, no update is running, a weight bank is free, no MBIST
+request waits for its grant and no run is granted. A pending MBIST request takes
+precedence over a waiting parameter set. A set pending at the end of a run is
+refused, since the run clears CTRL.table_valid. If CTRL.table_valid is 0 when the other conditions hold, the update is
 refused. The parameter set is then dropped, STATUS.refused is set and no weights are
 produced.
 
@@ -278,29 +281,45 @@ below are from the RTL of commit 67d2347.
      - 11,764
      - 10,116
 
-The update time as defined above (section 12.2) is given in the next table, from the
-same runs, with its margin to the limit. Only two lanes are implemented.
+The array's time is the same for every parameter set. The update time as defined
+above (section 12.2) adds the parameter scaling before ``upd_start``, which takes
+57 + (k0 + 4) + (k1 + 4) cycles with k0 and k1 the block exponents of the two
+carriers (section 4.2), and the stream of the full weight bank after ``mac_done``,
+59 cycles with a consumer that is always ready. The update time is therefore the
+array's time plus 124 + k0 + k1 cycles. It is shortest with k = -4 on both carriers
+(large gains) and longest with k = 11 on both (no path gain and no noise floor). The
+workload run, with k0 = -2 and k1 = -1, measures the update times below, and the
+extremes follow from them by the scaling term. Only two lanes are implemented.
 
 .. list-table::
    :header-rows: 1
    :widths: 52 16 16 16
 
-   * - Update time
+   * - Update time, cycles
      - 2 lanes
      - 3 lanes
      - 4 lanes
-   * - Measured, cycles
+   * - Workload run
      - 15,169
      - 11,885
      - 10,237
-   * - Margin, cycles
-     - 1,831
-     - 115
-     - -237
+   * - Shortest, k = -4 on both carriers
+     - 15,164
+     - 11,880
+     - 10,232
+   * - Longest, k = 11 on both carriers
+     - 15,194
+     - 11,910
+     - 10,262
+   * - Margin of the longest to the limit
+     - 1,806
+     - 90
+     - -262
 
-The 121 cycles beyond the array's own time, the same at every lane count, are the
-parameter scaling before ``upd_start`` and the stream of the full weight bank after
-``mac_done``. Four lanes would miss their limit.
+Four lanes would miss their limit. The figures hold while despreads arrive at the
+rate of section 2.1. Despreads far above that rate hold off the net response
+reads that the substitutions wait for, and 7,000 despreads into one bank during an
+update took it to 17,082 cycles at two lanes.
 
 Accumulation is the largest phase. The pulse builder needs 84 cycles for a vector,
 less than the array spends on one at any lane count, so only the first vector of each
@@ -417,7 +436,8 @@ For each carrier at update start, with the gains g in Q1.11 integers:
 
 * S_a = sum over the paths present on antenna a of (\|g.re\| + \|g.im\|).
 * Q = max(S_0, S_1)^2 + (N0 << 6), in units of 2^-22.
-* k is the largest integer in [-4, 11] with Q x 2^(2k) <= 2^21, and k = 11 when Q = 0.
+* k is the largest integer in [-4, 11] with Q x 2^(2k) <= 2^21, and k = 11 when Q = 0,
+  and k = -4 when no k in the range meets the bound.
 * Each scaled gain is gs = sat16(g << (4 + k)) per component, in Q1.15.
 * The scaled noise is ns = N0 << (2k - 1) if 2k - 1 >= 0, else rnd(N0, 1 - 2k),
   then limited to 32767.
@@ -457,7 +477,8 @@ h_f = sat16(rnd(sum, 1)) per component. A finger not delivered in a symbol count
 and a slot not yet completed counts 0. Despreads with a finger above 27 or a symbol
 above 9 are accepted and dropped, and set STATUS.despread_error. Despreads accepted
 before the update start are included. Fewer than two completed slots of either carrier
-at the update start set STATUS.history_short. The twenty 12-bit values sum to at most
+at the update start set STATUS.history_short. A refused update does not read the slot
+history and sets no history_short. The twenty 12-bit values sum to at most
 17 bits, so the rounded response always fits in 16 bits.
 
 4.5 Covariance accumulation and normalising shift
@@ -702,7 +723,8 @@ A despread slot is zeroed before it takes its first despread, after reset, after
 and after the previous slot of its carrier completes. The clear steps through the 35
 rows of the slot in all four banks at once, in cycles that no despread write or read
 needs. Despreads wait meanwhile, so ``dsp_ready`` can fall for about 40 cycles after
-a despread with ``dsp_last``.
+a despread with ``dsp_last``. Slots are cleared one at a time, so ``dsp_ready`` can
+stay 0 about 40 cycles for each completed slot not yet cleared.
 
 5.3 Access timing
 -----------------
@@ -916,8 +938,9 @@ the update start. A table write interrupted by the reset may or may not have bee
 performed, and table_valid is 0 afterwards in any case.
 
 A TAP reset alone withdraws the MBIST request, which aborts a run in progress, and
-clears the scan-mode flop. The scan-mode flop has no other reset, so ``trst_n`` must
-be asserted at power-up before the block is used.
+clears the scan-mode flop. The TAP does the same in Test-Logic-Reset reached through
+``tms``. The scan-mode flop has no other reset, so the TAP must be reset at power-up,
+by ``trst_n`` or by ``tms`` at 1 on five ``tck`` edges, before the block is used.
 
 While a domain is in reset, none of its ports accepts a transfer: ``dsp_ready``,
 ``path_ready``, ``wgt_valid`` and every AXI ready and valid output are 0. The AXI
@@ -938,15 +961,19 @@ stitched into eight chains, with one ``scan_en`` for all and ``scan_in[c]`` and
 they are created after the stitch and join no chain. The rules are the following.
 
 * The chains are cut from one placement order and differ in length by one register at
-  most. In run 35 the 8,740 registers outside the TAP form four chains of 1,093 and
-  four of 1,092.
+  most. In run 44 the 8,741 registers outside the TAP form five chains of 1,093 and
+  three of 1,092.
 * A clock branch is the clock pin, or the first clock gate below the trunk that feeds
   a register, whether the RTL or the gating step placed it. A gate behind another
-  gate belongs to the upper gate's branch. Each branch is
-  walked from register to nearest register after global placement, and the walk is
-  shortened by 2-opt. Branches follow each other nearest first, so a chain changes
-  branch as seldom as possible. The mean distance between neighbours in a chain is
-  19.4 um after global placement in run 26.
+  gate belongs to the upper gate's branch. After global placement one walk goes from
+  register to nearest register over all branches, starting at the southernmost
+  register, and a step into another branch counts 100 um longer than it is. The walk
+  is shortened by 2-opt under the same measure, so a chain changes branch, and takes
+  a lockup latch, only where that saves more than 100 um of wire. In run 44 the mean
+  distance between neighbours is 17.5 um after global placement, with 277 changes of
+  branch.
+* Each of the eight pieces of the walk is given to the port pair, and runs in the
+  direction, that brings its ends nearest to its ``scan_in`` and ``scan_out`` pins.
 * A lockup latch (``sg13g2_dllrq_1``, reset tied inactive) is inserted wherever a
   chain passes from one clock or clock branch to another. It is transparent while the
   launching register's clock is low, so the next register samples a value held
@@ -998,8 +1025,8 @@ therefore holds off MBIST as well as the updates.
    run with ``BIST_MEN``.
 #. After the last operation ``BIST_MEN`` is 0 for two cycles before ``BIST_EN``
    falls, and four cycles later MBIST lets go of the macros.
-#. Ingest empties its slot history, and the result (done, pass, fail and the lowest
-   failing macro index) is set.
+#. Ingest empties its slot history, and the result (pass, fail and the lowest
+   failing macro index) is set one cycle before done rises.
 
 ``BIST_EN`` changes only in a cycle in which ``MEN`` and ``BIST_MEN`` are 0, with both
 0 in the cycles before and after, on start, on completion and on abort, as the macro
@@ -1011,7 +1038,17 @@ the same closing steps. A core reset aborts it at once: ``BIST_MEN`` falls with 
 reset and ``BIST_EN`` one cycle later, by the late reset of section 7. After either
 abort the slot history is empty and the table is invalid, and the result is not set.
 Done stays 1 while the request stays 1 after a finished run. A finished run is not
-repeated until the request has been withdrawn.
+repeated until the request has been withdrawn. A core reset clears this, so a request
+at 1 when the core leaves reset starts a run.
+
+The result registers change only at the end of a run that was not aborted. Done
+falls with the request or at a core reset. A core reset and the start of a run clear
+the register port's view of the result, but neither changes the registers themselves. The TAP takes done
+through a two-flop synchronizer and captures the result only with that copy, which
+lags done by two ``tck`` edges. From done falling to the next change of the result
+registers a run takes over 5,100 cycles (36 us), so the TAP never captures them while
+they change unless ``tck`` pauses that long between the edge that enters
+Select-DR-Scan and the capture edge.
 
 8.3 TAP
 -------
@@ -1019,7 +1056,8 @@ repeated until the request has been withdrawn.
 The TAP follows IEEE 1149.1 with a 4-bit instruction register. Its instructions
 (IDCODE, BYPASS, MBIST_START, SCAN_MODE and MBIST_STATUS) are listed in Ataraxy-GRK
 interface, section 8 TAP and MBIST. ``tdo`` changes on the falling edge of ``tck`` and
-is 0 outside Shift-IR and Shift-DR. The TAP's copy of done is forced 0 from a
+is 0 outside Shift-IR and Shift-DR. Test-Logic-Reset, reached through ``trst_n`` or
+through ``tms``, clears the MBIST request and the scan-mode flop. The TAP's copy of done is forced 0 from a
 MBIST_START write of 1 until the synchronized core done has been seen low, so a second
 run never reads the first run's flag. The MBIST status is readable through the TAP
 and through the register port.
@@ -1752,7 +1790,7 @@ defined and measured as listed below, in the workload and MBIST runs at 7.14 ns.
      - ``clk`` cycles from the acceptance of an update's last path record, or of the
        previous update's last weight where that comes later, to the acceptance of its
        last weight, for the worst update of the run
-     - 15,169
+     - 15,169 (15,194 for the longest set, section 3.2)
      - 17,000 at two lanes
    * - ``mbist_cycles``
      - ``clk`` cycles from the falling ``tck`` edge of the Update-DR that writes 1 to
@@ -1760,11 +1798,13 @@ defined and measured as listed below, in the workload and MBIST runs at 7.14 ns.
      - 5,150
      - under 20,000
 
-``update_cycles`` counts the rising edges of ``clk`` from the edge that accepts the
-record, or the previous weight, to the edge that accepts the last weight.
+``update_cycles`` is the number of ``clk`` cycles from the edge that accepts the
+record, or the previous weight, to the edge that accepts the last weight, that is
+the difference of the two edges' cycle numbers.
 ``mbist_cycles`` includes the request synchronizer and up to one register read. The
 workload's second record set arrives early and waits for the first update, and that
-wait is not counted. The UPDATE_CYCLES register counts from the last record alone, so
+wait is not counted. The UPDATE_CYCLES register counts in the same way from the last
+record alone, so
 each test case checks that it equals the plain latency of its last update, which the
 testbench prints beside the figure.
 
