@@ -1226,8 +1226,8 @@ size of the scan register that replaces it, and the standard cells are grown by 
 for timing repair, the clock tree and hold buffers. The core then holds that area and
 the macros at 52% utilization, 1.4 times as wide as it is high, and the die adds a
 10 um margin on each side. The derivation below is that of the gated netlist of
-release 1.2, whose clock gates replace the feedback multiplexers of their registers,
-as the floorplan reports it. The RTL is the one frozen at commit 67d2347.
+release 1.4, whose clock gates replace the feedback multiplexers of their registers,
+as the floorplan reports it. The RTL is that of commit 18d1ef6.
 
 .. list-table::
    :header-rows: 1
@@ -1236,28 +1236,28 @@ as the floorplan reports it. The RTL is the one frozen at commit 67d2347.
    * - Item
      - Area or size
    * - Standard cells of the netlist
-     - 955,681 um2
-   * - Scan registers in place of 8,790 registers
-     - 127,469 um2
+     - 962,735 um2
+   * - Scan registers in place of 8,791 registers
+     - 127,447 um2
    * - Growth of 10%
-     - 108,315 um2
+     - 109,018 um2
    * - 14 macros
      - 924,676 um2
    * - Design area
-     - 2,116,140 um2
+     - 2,123,876 um2
    * - Core at 52%
-     - 4,069,500 um2
+     - 4,084,377 um2
    * - Core, width sqrt(1.4 x area) on the site grid, height on the row grid
-     - 2,387.04 x 1,704.78 um
+     - 2,391.36 x 1,708.56 um
    * - Die, with a 10 um margin
-     - 2,407.04 x 1,724.78 um
+     - 2,411.36 x 1,728.56 um
 
 The rows start on the site and row grid inside the margin, so the core holds
-4.060 mm2. Cell and macro area came to 52.1% of it on the final database of release
-1.2, and to 52.7% with the spare cells of release 1.3 (section 10.4), and the die
-is 1.396 times as wide as it is high. The die of 4,151,600 um2 is 1.2% smaller than
-that of releases 1.0 and 1.1 (2,420.96 x 1,736.12 um), whose netlist had 978,129 um2
-of standard cells. The floorplan of section 10.2 keeps its order, and its stacks and
+4.076 mm2. Cell and macro area, the spare cells of section 10.4 included, came to
+53.0% of it on the final database of release 1.4, and the die is 1.395 times as wide
+as it is high. The die of 4,168,140 um2 is 0.4% larger than that of releases 1.2 and
+1.3 (2,407.04 x 1,724.78 um), whose netlist had 955,681 um2 of standard cells, and
+1.0% smaller than that of releases 1.0 and 1.1 (2,420.96 x 1,736.12 um). The floorplan of section 10.2 keeps its order, and its stacks and
 channels shrink with the core. The outline is larger than the estimate of
 2,150 x 1,541 um made before the RTL, because the design is twice the estimated cell
 count (section 1).
@@ -1457,16 +1457,16 @@ connection that a change should need. On the fitted slow-corner wire values a 25
 connection is 0.30 kOhm and 42 fF, or 47 fF with sign-off's 1.12 capacitance factor,
 which slows a ``sg13g2_nand2_1`` from 0.11 ns to 0.46 ns, 5% of the 7.14 ns period.
 The cluster's ``sg13g2_buf_4`` drives such a net in 0.26 ns. The grid divides the core
-of 2,387.04 x 1,704.78 um into 12 columns and 8 rows, a pitch of 198.9 x 213.1 um,
+of 2,391.36 x 1,708.56 um into 12 columns and 8 rows, a pitch of 199.3 x 213.6 um,
 and its points are the centres of the parts. A cell in a part then lies at most
-206.0 um from its point, and 44 um are left for points that must move. A point on a
+206.4 um from its point, and 43.6 um are left for points that must move. A point on a
 macro or its halo, in a named channel (the west channel beside the banks, the centre
 channel and the corridor of section 10.2) or within 15 um of the core's edge, where
 the pin windows and port buffers lie, moves to the nearest legal place within half
 a pitch. The three points on the ingest stack have none and are dropped. Four
 clusters take the grid point nearest the ports of their unit instead, as listed
-below, and the design has 93 clusters. On the final database of layout run 38 the
-farthest cell lies 240.1 um from a cluster's centre.
+below, and the design has 93 clusters. On the final database of layout run 44 the
+farthest cell lies 239.6 um from a cluster's centre.
 
 .. list-table::
    :header-rows: 1
@@ -1495,7 +1495,7 @@ farthest cell lies 240.1 um from a cluster's centre.
 
 Distances run from the cluster's centre to the nearest port of the unit, in x plus
 y, and are bounded by 100 um. The 93 clusters hold 1,860 spares and 558 tie cells,
-35,941 um2 in all. The spares are 2.43% of the design's 76,442 other standard cells,
+35,941 um2 in all. The spares are 2.41% of the design's 77,109 standard cells,
 fillers not counted, against a required 1%.
 
 The outline of section 10.1 is sized from the synthesized netlist, which holds no

@@ -26,7 +26,11 @@ Their slack is that of the flow's constraints, which from run 33 on also time th
 reset bypass of scan mode, and in runs 33 and 34 the chain ends into ``scan_out``
 at one core period, which no mode of sign-off asks (record "Power recovery and
 release 1.2", section 3). The sign-off figures of run 35 are in that record, and
-those of run 38 in the record "Spare cells and release 1.3".
+those of run 38 in the record "Spare cells and release 1.3". Runs 39 to 45 give the
+scan share of the corrected ``scripts/scan_wirelength.py``, and their stage reports
+are those of the flow's final report where it was read before the next run
+overwrote it. The sign-off figures of run 44 are in the record "TAP and MBIST status
+repair, scan checks and release 1.4".
 
 === ===================================== ========= ======== ========= ======= ========== ===== ==========
 Run Design and settings                   Stage     WNS (ns) TNS (ns)  Hold    Overflow   DRC   Area (um2)
@@ -95,4 +99,20 @@ Run Design and settings                   Stage     WNS (ns) TNS (ns)  Hold    O
     try: one grid point unplaced
 38  3a2e89f, 93 spare clusters,           GDS       +0.083   n/a       +0.057  n/a        0     2 138 812
     release 1.3
+39  TAP and MBIST status repair, first    GDS       +0.22    n/a       n/a     n/a        0     n/a
+    version; flow of 1.3; scan 8.01%
+    by a first script
+40  as 39, scan-enable tree placed by     GDS       n/a      n/a       n/a     n/a        0     n/a
+    location, rebuilt by repair; 8.30%
+41  as 40, that tree kept dont_touch;     GDS       +0.25    n/a       n/a     n/a        0     n/a
+    8.86%, not kept
+42  as 39, chain ends given to the        GDS       n/a      n/a       n/a     n/a        0     n/a
+    nearest port pairs; 8.06%
+43  as 42, repair's scan-enable tree      GDS       n/a      n/a       n/a     n/a        0     n/a
+    meant to be kept (script fault)
+44  293222f, one walk over all branches,  GDS       +0.286   n/a       +0.065  n/a        0     2 172 629
+    branch change +100 um; 7.28%,
+    release 1.4
+45  as 44, repair's scan-enable tree      GDS       n/a      n/a       n/a     n/a        0     n/a
+    kept; 7.59%, not kept
 === ===================================== ========= ======== ========= ======= ========== ===== ==========

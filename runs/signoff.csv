@@ -1,20 +1,20 @@
 name,figure,value
 grk,bench_mbist_cycles,5150
 grk,bench_update_cycles,15169
-grk,cell_area_um2,1.21414e+06
-grk,core_area_um2,4.05954e+06
-grk,die_area_um2,4.15161e+06
-grk,excepted_endpoints,16996
+grk,cell_area_um2,1.23637e+06
+grk,core_area_um2,4.07592e+06
+grk,die_area_um2,4.16818e+06
+grk,excepted_endpoints,16976
 grk,exceptions,17
-grk,hold_slack_ns,0.040507
+grk,hold_slack_ns,0.063473
 grk,max_delays_ns,7.14
 grk,multicycles,9
 grk,period_ns,7.14
-grk,power_mw,54.4308
-grk,setup_slack_ns,0.160094
-grk,synth_cells,64452
-grk,timed_endpoints,99488
-grk,wire_length_um,4.65774e+06
+grk,power_mw,56.0036
+grk,setup_slack_ns,0.308758
+grk,synth_cells,64931
+grk,timed_endpoints,100005
+grk,wire_length_um,4.76164e+06
 grk_supply_eco,bench_mbist_cycles,5150
 grk_supply_eco,bench_update_cycles,15169
 grk_supply_eco,cell_area_um2,1.22387e+06
