@@ -18,20 +18,21 @@ given in the Ataraxy-GRK specification, and its ports, registers and ordering ru
 in the Ataraxy-GRK interface. These notes give what the chip must provide and
 respect around the block.
 
-The block is delivered as release 1.3, a new layout of the RTL frozen at commit
-67d2347 (layout run 38) with 93 clusters of spare cells in its base layers, so that
-a later change of function can be made in metal alone (section 10). Its die, rows,
-macros and pins are those of release 1.2, and the chip's floorplan, the abstract's
-outline and the pin order do not change. Release 1.2 brought clock gates on register
-enables and a clock tree with lighter leaves, which take the workload power from
-64.44 mW in release 1.1 to 54.43 mW in release 1.3 (specification, section 9), and
-the power-grid script's twelve supply pins at the die edge. The figures come from
-the whole sign-off run of commit e4b3a48 with ``make signoff``, which rebuilt the
-block and wrote the views, unless another source is named. The release run of
-commit c0fcf2a from a clean checkout gave the same figures and the same final DEF,
-and signed release 1.3 off with ``SIGNOFF PASS grk: 30 passed`` (run record "Spare
-cells and release 1.3", section 7). The project's own checks of the layout passed
-as well (section 8.5). Section 9 lists
+The block is delivered as release 1.4, layout run 44 of the RTL of commit 18d1ef6,
+in which Test-Logic-Reset reached through ``tms`` clears the MBIST request and the
+scan-mode flop, and the MBIST result changes only at the end of a run. It holds 93
+clusters of spare cells in its base layers, so that a later change of function can
+be made in metal alone (section 10). Release 1.4 is a new layout: its die is 2,411.36
+x 1,728.56 um, 4.32 um wider and 3.78 um higher than that of releases 1.2 and 1.3,
+and its pins keep their order and edges but moved with the die (section 4), so the
+chip's floorplan must take the new abstract. The workload draws 56.00 mW (section
+6). The figures come from the release run of commit 42cd654, ``make signoff
+SIGNOFF_FLAGS=--release`` from a clean checkout, which rebuilt the block, wrote the
+views and signed release 1.4 off with ``SIGNOFF PASS grk: 30 passed``, unless
+another source is named. Its figures and final DEF equal those of the whole sign-off
+run of commit 064eefe (run record "TAP and MBIST status repair, scan checks and
+release 1.4", section 7). The project's own checks of the layout passed as well
+(section 8.5). Section 9 lists
 what the figures leave open.
 
 2 Views and corners
@@ -160,8 +161,8 @@ both timed at 40 ns.
 
 The block has three clock pins, listed below with the mean clock arrival at the
 block's port registers, from the pin to the register clock pins, at each corner.
-The arrivals are those of the sign-off clocks check in the whole sign-off run of
-commit e4b3a48, and all modes give the same arrivals.
+The arrivals are those of the sign-off clocks check in the release run of commit
+42cd654, and all modes give the same arrivals.
 
 .. list-table::
    :header-rows: 1
@@ -176,28 +177,28 @@ commit e4b3a48, and all modes give the same arrivals.
    * - ``clk``
      - 7.14 ns
      - reference
-     - 1.709 ns
-     - 1.093 ns
-     - 0.741 ns
+     - 1.719 ns
+     - 1.112 ns
+     - 0.767 ns
    * - ``axi_aclk``
      - 14.28 ns
      - ``clk`` divided by 2, rising edges aligned at the pins
-     - 1.778 ns
-     - 1.121 ns
-     - 0.761 ns
+     - 1.751 ns
+     - 1.111 ns
+     - 0.757 ns
    * - ``tck``
      - 50 ns
      - asynchronous to both
-     - 0.286 ns
-     - 0.186 ns
-     - 0.130 ns
+     - 0.331 ns
+     - 0.227 ns
+     - 0.167 ns
 
 ``axi_aclk`` is declared as a clock generated from the ``clk`` pin at the
 ``axi_aclk`` pin, divided by 2 with no offset. All paths between the register file
 and the core are timed as synchronous paths, with no synchronizer, so the chip must
 deliver the two clocks with each rising edge of ``axi_aclk`` on a rising edge of
 ``clk`` at the pins. Sign-off times these paths with no offset between the pins. The
-setup and hold reports of the whole sign-off run of commit e4b3a48 list the worst
+setup and hold reports of the release run of commit 42cd654 list the worst
 paths of each path group in every mode and corner. In the
 func, capture and mbist modes no path between ``clk`` and ``axi_aclk`` is among
 them. The offset that the block tolerates is therefore not available from sign-off,
@@ -209,7 +210,7 @@ shift the tester drives ``clk`` and ``axi_aclk`` alike at 40 ns with the same ed
 so the chip's divider must be bypassed or both pins driven from the tester.
 
 The core clock tree's largest insertion delay and its skew, over every sink of
-``clk`` (8,629 registers, 143 lockup latches and 18 macro clock pins), are listed
+``clk`` (8,630 registers, 275 lockup latches and 18 macro clock pins), are listed
 below for each mode at the slow corner, with the late derate. ``make
 clock-insertion`` measured them on the delivered DEF and slow SPEF, which come from
 sign-off's extraction, against the specification's 3.0 ns and 0.6 ns.
@@ -223,26 +224,26 @@ sign-off's extraction, against the specification's 3.0 ns and 0.6 ns.
      - Skew
      - Latest and earliest sink
    * - ``func``
-     - 1.915 ns
-     - 0.330 ns
-     - a read register of covariance bank 2, the clock pin of covariance bank 1
-       (1.585 ns)
+     - 1.910 ns
+     - 0.324 ns
+     - the read-enable register of ingest bank 0's MBIST collar, the clock pin of
+       covariance bank 2 (1.585 ns)
    * - ``shift``
-     - 1.915 ns
-     - 0.330 ns
+     - 1.910 ns
+     - 0.324 ns
      - the same
    * - ``capture``
-     - 1.915 ns
-     - 0.330 ns
+     - 1.910 ns
+     - 0.324 ns
      - the same
    * - ``mbist``
-     - 1.915 ns
-     - 0.330 ns
+     - 1.910 ns
+     - 0.324 ns
      - the same
 
 No mode's case analysis cuts the tree, so the four modes agree. The macro clock pins
 arrive earliest, and over registers and latches alone the skew of the mid arrivals
-is 0.26 ns. The despreader and the combiner must be balanced to the ``clk`` arrival of the first
+is 0.22 ns. The despreader and the combiner must be balanced to the ``clk`` arrival of the first
 table, the mean at the port registers, because the port budgets count from it.
 
 3.3 Port budgets
@@ -418,9 +419,9 @@ The abstract obstructs all layers from Metal1 to TopMetal1 over the whole die, a
 TopMetal2 over the whole die but the twelve supply pins, so the chip routes nothing
 across the block and reaches the signal and supply pins only at the die edge. The block needs no halo outside its outline. Its rows lie 10 um inside each edge,
 on the site and row grid, and the margin between them and the die edge holds signal
-wires and the supply edge straps of section 5. The die of releases 1.2 and 1.3 is
-2,407.04 x 1,724.78 um, 13.92 um narrower and 11.34 um lower than that of releases
-1.0 and 1.1.
+wires and the supply edge straps of section 5. The die of release 1.4 is 2,411.36 x
+1,728.56 um, 4.32 um wider and 3.78 um higher than that of releases 1.2 and 1.3
+(2,407.04 x 1,724.78 um), since the outline follows the synthesized netlist.
 
 5 Supply
 ========
@@ -528,23 +529,23 @@ which is given below for the 1.20 V supply.
    :widths: 12 30 30 28
 
    * - Rail
-     - Block, at 54.43 mW
+     - Block, at 56.00 mW
      - Block, at 1.25 times
      - Left for the chip's grid
    * - VDD
-     - 0.57% (6.89 mV)
-     - 0.72% (8.62 mV)
-     - 1.28% (15.38 mV)
+     - 0.61% (7.29 mV)
+     - 0.76% (9.11 mV)
+     - 1.24% (14.89 mV)
    * - VSS
-     - 0.47% (5.60 mV)
-     - 0.58% (7.00 mV)
-     - 1.42% (17.00 mV)
+     - 0.50% (5.96 mV)
+     - 0.62% (7.45 mV)
+     - 1.38% (16.55 mV)
 
-The measured drops come from the static IR check of the whole sign-off run, at the
+The measured drops come from the static IR check of the release run, at the
 workload's power, with each rail held at its ideal voltage over its six pin shapes
 at the die edge. The other columns scale them by 1.25, since the drop is
-proportional to the power. At 1.25 times the workload the block draws about 57 mA
-(68.0 mW at 1.20 V) through each rail. Release 1.1 dropped 0.71% on VDD and 0.56%
+proportional to the power. At 1.25 times the workload the block draws about 58 mA
+(70.0 mW at 1.20 V) through each rail. Release 1.1 dropped 0.71% on VDD and 0.56%
 on VSS at 64.44 mW.
 
 6 Power
@@ -553,7 +554,7 @@ on VSS at 64.44 mW.
 The power of the two runs that the supply must carry is listed below, at the typical
 corner with the activity of each run, with the workload of release 1.1 beside it.
 The workload figures are those of the sign-off power and static IR checks in the
-whole sign-off run of commit e4b3a48, whose total matches the one recorded in
+release run of commit 42cd654, whose total matches the one recorded in
 ``runs/signoff.csv``. The MBIST figures are those of
 ``make mbist-power`` in that run, which runs the same two checks with the MBIST
 workload in the mbist mode.
@@ -567,32 +568,32 @@ workload in the mbist mode.
      - MBIST
      - Workload, release 1.1
    * - Total power
-     - 54.43 mW
-     - 38.08 mW
+     - 56.00 mW
+     - 39.10 mW
      - 64.44 mW
    * - Clock network
-     - 11.16 mW
-     - 7.62 mW
+     - 12.28 mW
+     - 8.27 mW
      - 15.30 mW
    * - Registers and latches
-     - 27.67 mW
-     - 14.62 mW
+     - 28.00 mW
+     - 14.86 mW
      - 33.22 mW
    * - Combinational cells
-     - 9.45 mW
-     - 1.30 mW
+     - 9.57 mW
+     - 1.43 mW
      - 9.78 mW
    * - SRAM macros, from their Liberty power
-     - 6.14 mW
+     - 6.15 mW
      - 14.54 mW
      - 6.15 mW
    * - Static drop, VDD
-     - 0.57%
-     - 0.36%
+     - 0.61%
+     - 0.42%
      - 0.71%
    * - Static drop, VSS
-     - 0.47%
-     - 0.29%
+     - 0.50%
+     - 0.33%
      - 0.56%
 
 The workload run (``test=workload``) holds two back-to-back updates of both carriers
@@ -660,8 +661,8 @@ registers (``sg13g2_sdfrbpq``), and they form eight chains with one ``scan_en``,
 from ``scan_in[c]`` to ``scan_out[c]``. ``scan_out[c]`` is the last element of chain c ANDed with scan
 mode, so it is 0 outside scan mode. A lockup latch (``sg13g2_dllrq_1``) sits wherever
 a chain passes from one clock or clock branch to another. It adds no shift cycle.
-The chains of layout runs 35 and 38, which are the same, are listed below, counted
-from ``grk_scan_chains.def``.
+The chains of layout run 44 (release 1.4) are listed below, counted from
+``grk_scan_chains.def``.
 
 .. list-table::
    :header-rows: 1
@@ -673,39 +674,39 @@ from ``grk_scan_chains.def``.
      - Registers at SRAM read pins
    * - 0
      - 1,093
-     - 1
+     - 54
      - 0
    * - 1
      - 1,093
-     - 2
-     - 0
+     - 23
+     - 237
    * - 2
      - 1,093
-     - 23
-     - 32
+     - 75
+     - 55
    * - 3
-     - 1,093
-     - 67
-     - 0
+     - 1,092
+     - 10
+     - 16
    * - 4
-     - 1,092
-     - 18
-     - 144
+     - 1,093
+     - 50
+     - 296
    * - 5
-     - 1,092
-     - 1
+     - 1,093
+     - 41
      - 0
    * - 6
      - 1,092
-     - 1
-     - 0
+     - 13
+     - 49
    * - 7
      - 1,092
-     - 31
-     - 496
+     - 10
+     - 19
    * - Total
-     - 8,740
-     - 144
+     - 8,741
+     - 276
      - 672
 
 The definition is a DEF ``SCANCHAINS`` section with one ``ORDERED`` list a chain, in
@@ -753,8 +754,9 @@ these outputs at each capture pulse. They are named ``*.u_port.rdata[i]``,
 ``*.u_port_a.rdata[i]`` and ``*.u_port_b.rdata[i]`` in the definition, and the
 tester must mask their bits in the unload. With more than one capture pulse the
 unknown values reach the logic that these registers feed, so the pattern generator
-must model all macro read outputs as unknown sources. No chain of layout runs 35
-and 38 ends on such a register.
+must model all macro read outputs as unknown sources. Chain 6 ends on such a
+register, ``u_ingest.g_bank[3].u_sram.u_port.rdata[46]``, so the first bit unloaded
+from chain 6 after a capture is unknown as well.
 
 8.4 MBIST
 ---------
@@ -777,15 +779,15 @@ sections 7 and 8.
 A ``trst_n``, Test-Logic-Reset through ``tms`` or a 0 written to MBIST_START aborts
 a run in progress, and so does a ``rst_n``. A request still at 1 when the core leaves
 reset starts a new run. A run took 5,150 core cycles in the testbench on the RTL and 5,154 in the
-MBIST simulation of the final netlist (section 8.5), both in the whole sign-off run
-of commit e4b3a48. The count runs from the TAP write to the
+MBIST simulation of the final netlist (section 8.5), both in the release run of
+commit 42cd654. The count runs from the TAP write to the
 first register read that shows done, against a limit of 20,000.
 
 8.5 Netlist simulations
 -----------------------
 
-The simulations below ran in ``make checks`` of the whole sign-off run of commit
-e4b3a48, after the sign-off command had ended. Each one runs
+The simulations below ran in ``make checks`` of the release run of commit 42cd654,
+after the sign-off command had ended. Each one runs
 the netlist written from the final database, with the scan chains stitched, on the
 kit's functional cell models without cell delays.
 
@@ -796,10 +798,12 @@ kit's functional cell models without cell delays.
    * - Simulation
      - Result
    * - Scan shift, capture and exit (``make scan-sim``)
-     - pass, chains of 1,093 and 1,092 registers, 17,632 bits compared, ``rst_n``
+     - pass, chains of 1,093 and 1,092 registers, 17,630 bits compared, ``rst_n``
        pulsed in mid-test, capture checked at 5,481 strobes with the first 40 ns
-       (5.6 core periods) after the capture edge and no unknown chain end, and scan
-       mode left through the TAP with the scan-mode register read back as 0
+       (5.6 core periods) after the capture edge, one unknown chain end, at the
+       SRAM read register that ends chain 6 (the only place where the bench allows
+       one), and scan mode left through the TAP with the scan-mode register read
+       back as 0
    * - MBIST and TAP (``make mbist-sim``)
      - pass, 38 checks, all macros pass, MBIST in 5,154 core cycles, status read
        over the TAP and the register port
@@ -808,9 +812,10 @@ The pass lines of the two logs are quoted below.
 
 .. code-block:: text
 
-   scan-sim: capture PASS, 8 chains, first strobe 40.00 ns (5.60 core periods) after capture, 5481 strobes checked, 0 chain ends changed by the capture edge, 0 unknown
+   scan-sim: SRAM read pin at the end of chain 6 u_ingest.g_bank\[3\].u_sram.u_port.rdata\[46\]$_DFF_P_ u_ingest.g_bank\[3\].u_sram.u_macro/A_DOUT[46]
+   scan-sim: capture PASS, 8 chains, first strobe 40.00 ns (5.60 core periods) after capture, 5481 strobes checked, 1 chain ends changed by the capture edge, 1 unknown at SRAM read pins
    scan-sim: exit PASS, scan mode reads back 0 and scan_out is 0
-   scan-sim: PASS, chains of 1093/1093/1093/1093/1092/1092/1092/1092 registers, 17632 bits compared, rst_n pulsed in mid-test
+   scan-sim: PASS, chains of 1093/1093/1093/1092/1093/1093/1092/1092 registers, 17630 bits compared, rst_n pulsed in mid-test
    mbist-sim: mbist_cycles 5154, from the MBIST_START update to the first read showing done
    mbist-sim: PASS, all macros pass, 38 checks, MBIST in 5154 cycles
 
@@ -864,9 +869,9 @@ clock gate are not on a chain and not on the clock tree.
 10.2 Metal-only change procedure
 --------------------------------
 
-A change of function after release 1.3 starts from the routed database of the
+A change of function after release 1.4 starts from the routed database of the
 release commit, which a rebuild gives again byte for byte (its DEF's SHA-256 is in
-the run record "Spare cells and release 1.3"). It proceeds as follows.
+the run record "TAP and MBIST status repair, scan checks and release 1.4"). It proceeds as follows.
 
 1. The new logic is mapped onto spares of the nearest cluster, within the 250 um
    bound. A new register takes a spare ``sg13g2_sdfrbpq_1``. Where it joins a chain
@@ -882,7 +887,7 @@ the run record "Spare cells and release 1.3"). It proceeds as follows.
    routed database, the new connections, removal of the old wires of every changed
    net, then detailed routing and antenna repair.
 5. The change's own sign-off configuration has a ``[frozen]`` table whose start is
-   the database of release 1.3 and which keeps the base layers, the placement and
+   the database of release 1.4 and which keeps the base layers, the placement and
    the ports (pins, pin order and outline). The used spares are named in its
    exceptions with the reason.
 6. The hand-off views (GDS, netlist, Liberty, SPEF, SDC and LEF) are written again

@@ -315,7 +315,7 @@ wait and the substitution with the wait before the first pass. The vectors
 and noise entries come from the pulse builder, which leaves the array waiting
 232 cycles for vectors and 48 for noise entries in each update at every lane
 count. The weights are bit exact at every lane count. The figures below are
-from the RTL of commit 67d2347.
+from the RTL of commit 67d2347, whose datapath is that of release 1.4.
 
 =================================  ===========  ===========  ===========
 Phase                              2 lanes      3 lanes      4 lanes

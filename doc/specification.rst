@@ -19,11 +19,13 @@ the weights against the net response and streams 28 complex weights per carrier.
 Arithmetic is 16-bit fixed point with one block exponent per carrier and update.
 
 The block is implemented in IHP SG13G2 at 140 MHz as one flat level named ``grk``
-(top module ``grk_top``). It holds 66,861 cells, two MAC lanes and 14 SRAM macros. The
-units are listed below in data-flow order, from the west edge to the east edge. The
-estimate was made at two lanes before the RTL was written, and the cell count is that
-of the synthesized netlist of the frozen RTL at commit 67d2347, as counted by the
-flow's unit report. Cells include the logic
+(top module ``grk_top``). Its synthesized netlist holds 64,931 cells, two MAC lanes
+and 14 SRAM macros. The units are listed below in data-flow order, from the west edge
+to the east edge. The estimate was made at two lanes before the RTL was written, and
+the cell counts of the table are those of the synthesized netlist of the RTL of
+commit 67d2347 without clock gating, as counted by the flow's unit report; the
+clock gating step and the TAP and MBIST status registers of release 1.4 give the
+64,931. Cells include the logic
 of each unit's macro wrappers and collars, and the pivot unit is counted within the
 MAC array.
 
@@ -136,7 +138,7 @@ two lanes at about 78,500 and four at about 97,200 (First synthesis and lane cou
 Two lanes lie nearest the estimate, so ``LANES`` is 2, and the update-time limit is
 that of two lanes, 17,000 cycles (section 3.2). The array has since been reduced to
 the count above. Two lanes are the smallest accepted value, so the block cannot come
-near the estimate, and its planned size is corrected to the frozen netlist's 66,861
+near the estimate, and its planned size is corrected to that netlist's 66,861
 cells. The estimate stays in the table above for comparison. Each SRAM type, the
 clock gate and the synchronizers have their own wrapper module.
 
@@ -254,7 +256,7 @@ The work of an update is timed phase by phase in the MAC array, from ``upd_start
 to ``mac_done``, by a monitor bound to the array in the testbench's workload run
 (Solver, section 9). ``make lanes-sim`` repeats that run with ``LANES`` at 2, 3 and 4
 in a build copy of the package, and the weights are bit exact at each. The figures
-below are from the RTL of commit 67d2347.
+below are from the RTL of commit 67d2347, whose datapath is that of release 1.4.
 
 .. list-table::
    :header-rows: 1
@@ -1181,35 +1183,40 @@ the pulse builder each drive more. The tree drives each cluster of up to eight s
 with the kit's 2x buffer or inverter. A gate of the gating step adds a level on its
 branch: behind the lane, solution-stage and pulse-datapath gates it is a second gate
 in series, which the budget above allows only while the whole tree keeps within the
-skew limit. The figures of releases 1.2 (layout run 35) and 1.3 (layout run 38) are
-listed below, at the slow corner with the 5% late derate, over all registers, lockup latches and macro clock
+skew limit. The figures of releases 1.2 (layout run 35), 1.3 (layout run 38) and 1.4
+(layout run 44) are listed below, at the slow corner with the 5% late derate, over all registers, lockup latches and macro clock
 ports, from ``make clock-insertion`` on the hand-off DEF and SPEF, and the largest
 gate from the clock tree stage's report. The four modes give the same figures, since
 no case analysis cuts a clock path.
 
 .. list-table::
    :header-rows: 1
-   :widths: 46 18 18 18
+   :widths: 40 15 15 15 15
 
    * - Figure
      - Run 35
      - Run 38
+     - Run 44
      - Limit
    * - Core insertion delay
      - 1.928 ns
      - 1.915 ns
+     - 1.910 ns
      - 3.0 ns
    * - Core skew
      - 0.343 ns
      - 0.330 ns
+     - 0.324 ns
      - 0.6 ns
    * - ``axi_aclk`` mean arrival against ``clk``
      - 0.073 ns
      - 0.072 ns
+     - 0.033 ns
      - within 0.30 ns
    * - Registers on the largest clock gate
      - 430
      - 430
+     - 432
      - 512
 
 After clock tree synthesis, with placement parasitics, the tree gave 1.968 ns and
@@ -1255,7 +1262,7 @@ as the floorplan reports it. The RTL is that of commit 18d1ef6.
 The rows start on the site and row grid inside the margin, so the core holds
 4.076 mm2. Cell and macro area, the spare cells of section 10.4 included, came to
 53.0% of it on the final database of release 1.4, and the die is 1.395 times as wide
-as it is high. The die of 4,168,140 um2 is 0.4% larger than that of releases 1.2 and
+as it is high. The die of 4,168,180 um2 is 0.4% larger than that of releases 1.2 and
 1.3 (2,407.04 x 1,724.78 um), whose netlist had 955,681 um2 of standard cells, and
 1.0% smaller than that of releases 1.0 and 1.1 (2,420.96 x 1,736.12 um). The floorplan of section 10.2 keeps its order, and its stacks and
 channels shrink with the core. The outline is larger than the estimate of
@@ -1664,9 +1671,9 @@ activity in place of the workload's, gave 25.2 mV on VDD and 18.4 mV on VSS (2.1
 decides.
 
 The sign-off check feeds each rail only at its six pins. With the pins of section
-11.2, release 1.3 drops 0.57% on VDD and 0.47% on VSS at the workload's power, so
-the chip's grid has 1.28% and 1.42% of the supply left at 1.25 times that power.
-Release 1.2 dropped 0.57% and 0.48%.
+11.2, release 1.4 drops 0.61% (7.29 mV) on VDD and 0.50% (5.96 mV) on VSS at the
+workload's power, so the chip's grid has 1.24% and 1.38% of the supply left at 1.25
+times that power. Releases 1.2 and 1.3 dropped 0.57% and 0.48%, and 0.57% and 0.47%.
 
 11.4 Power
 ----------
@@ -1678,39 +1685,47 @@ release 1.1.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 22 22 22
+   :widths: 28 18 18 18 18
 
    * - Class
      - Release 1.1
      - Release 1.2
      - Release 1.3
+     - Release 1.4
    * - Clock network
      - 15.30 mW
      - 11.23 mW
      - 11.16 mW
+     - 12.28 mW
    * - Registers and latches
      - 33.22 mW
      - 27.68 mW
      - 27.67 mW
+     - 28.00 mW
    * - Combinational cells
      - 9.78 mW
      - 9.57 mW
      - 9.45 mW
+     - 9.57 mW
    * - SRAM macros
      - 6.15 mW
      - 6.14 mW
      - 6.14 mW
+     - 6.15 mW
    * - Total
      - 64.44 mW
      - 54.62 mW
      - 54.43 mW
+     - 56.00 mW
 
-Registers and latches draw 5.54 mW less and the clock network 4.07 mW less.
-Layout runs 33 and 34, which differ only in the clock tree's 2x leaf drivers
+From release 1.1 to 1.2, registers and latches draw 5.54 mW less and the clock
+network 4.07 mW less. Layout runs 33 and 34, which differ only in the clock tree's 2x leaf drivers
 (section 9), drew 57.26 and 54.50 mW. In release 1.3 the 2,418 spare and tie cells
 draw 0.44 uW of leakage at the typical corner and nothing else, and the recovery
-stage's downsizing resized 3,298 cells, where it resized none in release 1.2. The MBIST run draws
-38.08 mW, less than the workload.
+stage's downsizing resized 3,298 cells, where it resized none in release 1.2. Release
+1.4 draws 1.57 mW more than release 1.3: its clock tree has 3,430 cells against
+2,915 and draws 1.12 mW more, and its 276 lockup latches, against 144, some 0.27 mW
+more. The MBIST run draws 39.10 mW, less than the workload.
 
 12 Verification data
 ====================
